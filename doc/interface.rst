@@ -1,0 +1,311 @@
+Paulownia-FBC interface
+=======================
+
+This document gives what you see at the block's ports and registers. The
+code of a tile, the header order and the cycle count are defined in the
+specification (doc/specification.rst).
+
+Ports
+-----
+
+Every stream output and every AXI4-Lite output is driven straight from a
+register. Streams follow AXI4-Stream and the control port follows
+AXI4-Lite, both sampled on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz; 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, synchronous, active low, at least 4 cycles
+   * - ``s_pix_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Pixel beat valid
+   * - ``s_pix_tready``
+     - out
+     - 1
+     - ``clk``
+     - Pixel beat accepted
+   * - ``s_pix_tdata``
+     - in
+     - 80
+     - ``clk``
+     - One row of a tile, sample i (column i) in [10i+9:10i], unsigned
+   * - ``s_pix_tuser``
+     - in
+     - 24
+     - ``clk``
+     - Tile column [9:0], tile row [19:10], component [21:20], frame start
+       [22], frame end [23]; equal on all eight beats of a tile
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - ``clk``
+     - On the eighth beat of a tile
+   * - ``m_pay_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Payload beat valid
+   * - ``m_pay_tready``
+     - in
+     - 1
+     - ``clk``
+     - Payload beat accepted
+   * - ``m_pay_tdata``
+     - out
+     - 128
+     - ``clk``
+     - Payload bytes, byte i in [8i+7:8i]
+   * - ``m_pay_tid``
+     - out
+     - 4
+     - ``clk``
+     - Context [1:0] (0 to 2), lane [3:2]
+   * - ``m_pay_tuser``
+     - out
+     - 56
+     - ``clk``
+     - See the payload TUSER table
+   * - ``m_pay_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a tile
+   * - ``m_hdr_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Header word valid
+   * - ``m_hdr_tready``
+     - in
+     - 1
+     - ``clk``
+     - Header word accepted
+   * - ``m_hdr_tdata``
+     - out
+     - 64
+     - ``clk``
+     - Eight headers, tile 8w+i in [8i+7:8i]
+   * - ``m_hdr_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Word holds the header of a frame's last tile
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - ``ctl_clk``
+     - Control reset, synchronous, active low, at least 2 ``ctl_clk``
+       cycles
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr``
+     - in, out, in
+     - 1, 1, 8
+     - ``ctl_clk``
+     - Write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata``,
+       ``s_axil_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``ctl_clk``
+     - Write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``ctl_clk``
+     - Write response: OKAY (0) or SLVERR (2)
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr``
+     - in, out, in
+     - 1, 1, 8
+     - ``ctl_clk``
+     - Read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata``,
+       ``s_axil_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``ctl_clk``
+     - Read data and response
+   * - ``ctl_phase``
+     - out
+     - 1
+     - ``clk``
+     - High in the ``clk`` cycle that ends with a rising edge of
+       ``ctl_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable; opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode; holds the divider's gate open
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - Scan chain inputs, connected by the flow
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - Scan chain outputs, tied low in the RTL
+
+The AXI4-Lite port runs on ``ctl_clk``, which is inside the block. Its
+master runs on ``clk`` and changes its inputs only in the cycle in which
+``ctl_phase`` is high, and samples the block's outputs at the end of that
+cycle.
+
+Payload TUSER
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Content
+   * - [15:0]
+     - Tile number
+   * - [25:16]
+     - Tile column, from the pixel TUSER
+   * - [35:26]
+     - Tile row
+   * - [37:36]
+     - Component
+   * - [39:38]
+     - Beat index within the tile, from 0
+   * - [55:40]
+     - Cycle count, on the last beat; zero on the others
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. An address with bits [1:0]
+not zero, or one that is not listed, reads 0 with SLVERR and refuses writes
+with SLVERR. A write to a read-only register is refused with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``IDENT``
+     - RO
+     - 0x46424331
+     - Block identifier
+   * - 0x04
+     - ``CAPABILITY``
+     - RO
+     - 0x00600834
+     - [3:0] lanes, [7:4] contexts per lane (3), [11:8] slots per lane
+       (8), [23:16] step bound (96); shown for ``LANES`` = 4
+   * - 0x08
+     - ``BUDGET``
+     - RW
+     - 64
+     - [6:0] tile budget in bytes. A write of a value from 16 to 64 with
+       ``s_axil_wstrb[0]`` set is taken. Any other value is refused with
+       SLVERR. With ``s_axil_wstrb[0]`` clear, nothing changes and the
+       response is OKAY.
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] core reset asserted, [1] pixel input held off by the header
+       window, [2] idle (no tile in the assembler, wavelet, lanes or
+       window)
+   * - 0x10
+     - ``DROPPED``
+     - RO
+     - 0
+     - Malformed tiles dropped since the core reset, wrapping
+   * - 0x14
+     - ``TILES``
+     - RO
+     - 0
+     - Tiles coded since the core reset, wrapping
+
+``DROPPED``, ``TILES`` and ``STATUS`` are kept in the core domain and are
+reset by ``rst_n``. ``BUDGET`` is reset by ``s_axil_aresetn``.
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+A write is taken when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+high and no write response is waiting. ``s_axil_awready`` and
+``s_axil_wready`` are then high together for that one cycle, and
+``s_axil_bvalid`` rises in the next cycle. A read is taken when
+``s_axil_arvalid`` is high and no read response is waiting, and
+``s_axil_rvalid`` rises in the next cycle. One write and one read can be
+outstanding at once.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Read and write of one register in one ``ctl_clk`` cycle
+     - The read returns the value before the write.
+   * - ``BUDGET`` write and the first beat of a frame-start tile
+     - The register takes a write at the ``ctl_clk`` edge of its
+       handshake. The assembler samples the register at the ``clk`` edge
+       that accepts the first beat. A write whose handshake edge is that
+       same edge or later applies to the next frame. To be safe, wait for
+       ``s_axil_bvalid`` before you send the frame.
+   * - Wavelet writing a slot, context reading a slot
+     - Never on one address: a slot is written only while free and read
+       only when complete.
+   * - Two or more lanes finishing tiles in one cycle
+     - Every header is taken into the window in that cycle; their order
+       on the header stream is the tile-number order.
+   * - Header window entry written, and the same entry due to retire
+     - A header written in one cycle can retire in the next at the
+       earliest.
+   * - Header queue write and read of the single-port SRAM in one cycle
+     - The write goes first and the read waits a cycle. Only the gap
+       between header words changes.
+   * - Payload beats of several contexts ready together
+     - The packer serves lanes in turn, and a lane's queue keeps the
+       order in which its contexts pushed the beats. The order between
+       tiles is free.
+   * - ``rst_n`` asserted alone
+     - The pixel, payload and header streams complete no transfer from the
+       edge that samples ``rst_n`` low until the cycle after it is sampled
+       high. Tiles in flight are lost. AXI4-Lite goes on and reads the
+       core counters as 0. ``ctl_clk`` keeps running.
+   * - ``s_axil_aresetn`` asserted alone
+     - AXI4-Lite completes no transfer from the ``ctl_clk`` edge that
+       samples it low until the edge after it is sampled high. ``BUDGET``
+       returns to 64. Tiles in flight and the streams are not affected.
+   * - Both resets asserted together
+     - As both rows above. The divider's phase is set, and ``ctl_clk``
+       runs at the ``clk`` rate until either reset ends, then at half
+       of it from a known phase. ``ctl_phase`` is low during the reset.
+   * - An access in the first cycle after a reset ends
+     - Served as in normal operation.

@@ -1,0 +1,495 @@
+Paulownia-FBC specification
+===========================
+
+Paulownia-FBC compresses reconstructed 10-bit 4:2:0 video frames into tiles
+of a fixed size, so that a motion search can fetch any tile of a reference
+frame at a known address. Each 8x8 tile of luma or chroma samples is
+transformed by a two-level integer 5/3 wavelet, coded bitplane by bitplane
+over 2x2 quads of coefficients, and cut at the frame's budget of 16 to 64
+bytes. One block serves one encoder pipe, and a chip carries two.
+
+The block is one flat level, ``paulownia_fbc``, closed in ASAP7 at 850 MHz.
+It holds four coder lanes (the parameter ``LANES``, 3 or 4), eight 1R1W
+64x64 register files for the lanes' tile slots and one single-port 256x64
+SRAM for the length headers.
+
+The ports and registers are specified in the interface document
+(doc/interface.rst). This document gives the function, the exact code, the
+timing of a tile through the block, and the physical plan.
+
+Data flow
+---------
+
+A tile enters at the west edge as eight beats of the 80-bit pixel stream
+(``s_pix_``), one row of eight samples a beat. It leaves at the east edge as
+one packet of one to four 128-bit beats on the payload stream (``m_pay_``)
+and one byte on the header stream (``m_hdr_``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``fbc_tile_assembler``
+     - Collects a tile's eight beats, checks that they form one tile, gives
+       it a tile number and its frame's budget, and hands it to the wavelet.
+       A malformed tile is dropped and counted.
+   * - ``fbc_wavelet``
+     - Two-level 5/3 lifting, packs the 64 coefficients into 16 quad words
+       with each quad's top plane, and writes them into a free slot of the
+       next lane.
+   * - ``fbc_lane`` (``LANES`` copies)
+     - Eight tile slots in two 1R1W 64x64 banks, three tiles coded at once
+       on a three-cycle read loop, payload beats and one header per tile.
+   * - ``fbc_packer``
+     - Round-robin over the lanes' beat queues onto the payload stream.
+   * - ``fbc_header_buffer``
+     - Puts headers back in tile order and queues them as 64-bit words in
+       the 256x64 SRAM, which drains on the header stream.
+   * - ``fbc_control``
+     - AXI4-Lite slave on ``ctl_clk``: budget, capability, status, counters.
+   * - ``fbc_clock_divider``, ``fbc_clock_gate``, ``fbc_ram_1r1w_64x64``,
+       ``fbc_ram_sp_256x64``
+     - Wrappers, and the only modules that instantiate kit cells or macros.
+
+Rates at 850 MHz with four lanes: the pixel stream can deliver a tile every 8
+cycles, the wavelet writes one every 16 cycles, and the lanes together finish
+a tile at least every 24 cycles. That is 64 samples in 24 cycles, or
+2.27 Gsample/s at worst, against the 1.5 Gsample/s that 8K at 30 frames a
+second needs in 4:2:0.
+
+The code
+--------
+
+The code of a tile is a string of bits that depends only on the tile's 64
+samples and its budget. The reference model (model/fbc_model.py) computes it
+exactly as written here.
+
+Wavelet
+~~~~~~~
+
+Each sample is first shifted to a signed value, x = sample - 512. A
+one-dimensional lifting pass on N values v[0..N-1] (N is 8 or 4) computes, for
+n = 0 .. N/2-1::
+
+    d[n] = v[2n+1] - floor((v[2n] + v[2n+2]) / 2)        v[N] taken as v[N-2]
+    s[n] = v[2n]   + floor((d[n-1] + d[n] + 2) / 4)      d[-1] taken as d[0]
+
+and writes s[0..N/2-1] to positions 0 .. N/2-1 and d[0..N/2-1] to positions
+N/2 .. N-1. Division is an arithmetic shift right, so it rounds toward minus
+infinity.
+
+The first level runs this pass on each of the 8 rows, then on each of the 8
+columns. The second level runs it on rows 0 to 3 of columns 0 to 3, then on
+columns 0 to 3 of rows 0 to 3. The result is the coefficient array C[8][8],
+row index first, with the subbands in the usual layout: LL2, HL2, LH2 and
+HH2 in the top-left 4x4, HL1 top right, LH1 bottom left and HH1 bottom
+right.
+
+Each lifting pass at most doubles the range of its input, so from
+[-512, 511] the four passes reach at most 8184 in magnitude. Coefficients
+are held in sign-magnitude form with a 13-bit magnitude, 14 bits in all.
+
+Quads and words
+~~~~~~~~~~~~~~~
+
+Quad q (0 to 15) holds the coefficients of C at rows 2r and 2r+1 and
+columns 2k and 2k+1, where r = {q[3], q[1]} and k = {q[2], q[0]}. This is
+the Z order over the 4x4 grid of quads, so quads 0 to 3 are LL2, HL2, LH2
+and HH2, and quads 4 to 7, 8 to 11 and 12 to 15 are HL1, LH1 and HH1. Within
+a quad, coefficients c0 to c3 are (2r, 2k), (2r, 2k+1), (2r+1, 2k) and
+(2r+1, 2k+1).
+
+The top plane of a quad, qtop, is the bit length of the largest magnitude
+of its four coefficients (0 when all four are zero, 13 at most). The tile's
+top plane T is the largest qtop of its 16 quads.
+
+Each quad is stored as one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [13:0]
+     - c0: sign in bit 13 (1 for negative), magnitude in [12:0]
+   * - [27:14]
+     - c1, in the same form
+   * - [41:28]
+     - c2
+   * - [55:42]
+     - c3
+   * - [59:56]
+     - qtop of the quad (the spare byte's low half)
+   * - [63:60]
+     - zero
+
+A tile occupies 16 words of one slot, word q holding quad q.
+
+Step sequence
+~~~~~~~~~~~~~
+
+A step is one quad read and one decision. The steps of a tile come in this
+order:
+
+1. The first pass: steps 1 to 16 visit quads 0 to 15. Each emits the quad's
+   qtop as 4 bits, most significant first.
+2. The plane passes: for p = T-1 down to 0, and within each plane for
+   q = 0 to 15, a step visits quad q at plane p if qtop(q) > p. It emits bit
+   p of the magnitudes of c0, c1, c2 and c3, in that order. If qtop(q) = p+1,
+   so that the quad becomes significant at this plane, it then emits the
+   signs of c0, c1, c2 and c3 (1 for negative, 0 for zero or positive).
+
+A step therefore emits 4 or 8 bits. A quad that is not yet significant costs
+no step after the first pass, because its qtop is already known to the
+decoder.
+
+Budget cut and the 96-step rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget B is the frame's budget in bytes times 8, from 128 to 512 bits.
+Let L be the number of bits emitted before a step and n the step's bit
+count. If L + n <= B the step emits all n bits. Otherwise it emits only its
+first B - L bits. The tile ends after the first step at which any of these
+holds:
+
+- L has reached B,
+- the step was the 96th,
+- the step sequence has no further step (the last quad of plane 0, or the
+  16th step when T = 0).
+
+The first pass takes 64 bits, below every budget, so the cut never falls in
+it. The 96-step rule is part of the code, so a decoder applies it too. It
+binds because a budget of 512 bits alone allows up to 16 + 448 / 4 = 128
+steps. With the rule a context spends at most 96 decisions, 288 cycles, on a
+tile, and each lane finishes a tile at least every 96 cycles.
+
+Payload and header
+~~~~~~~~~~~~~~~~~~
+
+The payload is the code padded with zero bits to a whole number of bytes,
+ceil(L / 8) bytes from 8 to 64. Byte k holds code bits 8k to 8k+7 with the
+first of them in bit 7. Since every step emits 4 or 8 bits, L is always a
+multiple of 4, and the padding is 0 or 4 bits.
+
+The header of a tile is one byte, its payload length in bytes.
+
+The worst-case content
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile reaches 96 steps at a budget of 64 bytes when its quads become
+significant early and stay in the code for many planes, for example full-range
+noise, whose high-pass quads have qtop of 10 or more. The first pass then takes
+64 bits, the first plane about 16 steps of 8 bits, and the remaining 64 steps
+4 bits each, 448 bits in all. The sustained run of the testbench codes only
+such tiles.
+
+Coding a tile in a lane
+-----------------------
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+Each lane has eight slots of 16 words. Slots 0 to 3 are in bank 0 and slots
+4 to 7 in bank 1, so the read address is {slot[2], slot[1:0], quad[3:0]},
+with slot[2] selecting the bank. The wavelet writes a slot only while it is
+free, and a context reads it only once all 16 words and the tile's
+descriptor are written, so a read and a write never meet on one address. A
+slot is free again after its tile's last decision. The slot keeps the
+tile's descriptor (tile number, position, component, frame end flag, budget
+and T), and the context copies it when it starts the tile.
+
+The read loop
+~~~~~~~~~~~~~
+
+The loop has three stages, one cycle each:
+
+1. A: the context's address register drives the read address of both banks,
+   and slot[2] enables the read of one of them.
+2. R: the bank returns the word 218 ps after the clock edge, and the bank
+   multiplexer loads it into the read-data register.
+3. D: the decision reads the read-data register, forms the step's bits, its
+   bit count, the new remaining budget and step count, and the next quad and
+   plane, and loads the next address into the address register.
+
+A lane holds three contexts, one in each stage, so the loop is always full
+and each context decides every third cycle. A context keeps its remaining
+budget (B - L) rather than L, so the end test is a comparison of n with a
+register. Work that does not form the next address (placing the bits in the
+beat, pushing beats, counting, and the next plane's quad mask) runs in the
+two cycles in which the context is not deciding.
+
+When a context ends a tile, its next turn in stage A starts the lane's
+oldest complete slot, with no cycle lost. A context with no tile, or whose
+step could produce a beat that the lane's beat queue has no room for, lets
+its turn pass, and the other two contexts carry on.
+
+Cycle count
+~~~~~~~~~~~
+
+Each tile carries a cycle count, sent on its last payload beat. It is the
+number of cycles from the later of two events to the tile's last decision:
+
+- the previous tile's last decision in the same context,
+- the cycle before the first cycle in which the tile's slot can be started
+  by a context.
+
+With no backpressure, a tile whose slot was complete before its context
+finished the previous tile counts exactly 3 x steps. A tile that found its
+context idle counts 3 x steps plus 0, 1 or 2, the wait for the context's
+turn. Every turn on which the context holds the tile but cannot decide adds
+3\. A cycle lost when a context changes tiles therefore shows in every count.
+The count saturates at 65535.
+
+Output
+------
+
+Payload stream
+~~~~~~~~~~~~~~
+
+A tile leaves as one packet of ceil(bytes / 16) beats, TLAST on the last.
+Payload byte 16j+i is in bits [8i+7:8i] of beat j, and bytes past the
+payload length are zero. Packets from different lanes and contexts can
+interleave beat by beat, and TID names the lane and context, so a receiver
+reassembles packets by TID. The order of tiles on the payload stream is
+free. TUSER carries the tile number, position and component on every beat,
+the beat index, and the cycle count on the last beat (interface document).
+
+Tile numbers
+~~~~~~~~~~~~
+
+The assembler gives each well-formed tile the next number of a 16-bit
+counter, which wraps. The counter is 0 after a core reset. When a tile that
+starts a frame is numbered, the counter first moves up to the next multiple
+of 8 (it stays if it is one already). A frame's headers therefore begin a
+new header word, and the numbers skipped are retired without a header. The
+number tells apart two tiles with one position in consecutive frames.
+
+Header stream
+~~~~~~~~~~~~~
+
+Headers leave in tile-number order, eight to a 64-bit word: the header of
+tile n is byte (n mod 8) of the word for n / 8, in bits
+[8(n mod 8)+7 : 8(n mod 8)]. A skipped number is a zero byte. A word leaves
+when all eight of its numbers are retired, or as soon as it holds the header
+of a tile with the frame end flag. Its remaining bytes are then zero, and the
+word carries TLAST. If a frame's last tile never arrives (it was dropped),
+its last word is completed by the numbers that the next frame start skips,
+and carries no TLAST.
+
+A window of 64 headers, indexed by the tile number modulo 64, absorbs the
+out-of-order completion of at most LANES x 8 + 2 tiles in flight. Complete
+words go into the 256x64 SRAM, which holds 2,048 headers (one 8K row of
+luma and chroma tiles) and acts as a queue. The pixel stream is held off
+while the window has no room for the next number and the 7 that a frame
+start can skip. When the header stream is held off long enough for the SRAM
+queue to fill, headers stop retiring, the window fills, and the pixel stream
+stops.
+
+Budget
+~~~~~~
+
+The budget is written in bytes (16 to 64) to the ``BUDGET`` register. A
+write outside that range is refused with SLVERR and changes nothing. The
+assembler samples the register when it accepts the first beat of a tile
+that starts a frame, and tags every tile of that frame with the value. Up to
+LANES x 8 + 2 tiles of the previous frame are still in flight at that
+moment, and they keep their own budget.
+
+Tile assembly and malformed tiles
+---------------------------------
+
+A tile is eight beats in a row with one TUSER value, TLAST on the eighth
+beat only. The assembler checks each beat as it arrives:
+
+- TLAST on beat 1 to 7: the beats so far are dropped, the tile is counted,
+  and the next beat starts a new tile.
+- No TLAST on beat 8, or TUSER different from beat 1's: the tile is
+  counted, and beats are dropped up to and including the next TLAST.
+
+Each dropped tile adds 1 to the ``DROPPED`` counter. A dropped tile gets no
+number, so it leaves no gap in the header stream.
+
+After a core reset the assembler drops beats, without counting them, until
+it sees a beat whose TUSER has the frame start flag. That beat is taken as
+the first beat of a tile, and normal checking follows, so a reset released
+inside a frame-start tile leads to one counted drop.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 14 16
+
+   * - Clock
+     - Source
+     - Period
+     - High
+     - Insertion cap
+   * - ``clk``
+     - port ``clk``, northwest corner
+     - 1.17647 ns
+     - 50%
+     - 350 ps
+   * - ``ctl_clk``
+     - clock gate in ``fbc_clock_divider``, open every other ``clk`` cycle
+     - 2.35294 ns
+     - 25%
+     - 420 ps
+   * - ``clk``, scan shift
+     - port ``clk``
+     - 10 ns
+     - 50%
+     -
+
+``ctl_clk`` is a generated clock on the output of the divider's clock gate,
+with edges 1, 2 and 5 of ``clk``. It is synchronous to ``clk``, so no path
+in the block crosses between unrelated clocks, and paths between the two
+clocks are timed by the ordinary setup and hold checks.
+
+The divider's phase register toggles on every ``clk`` edge. It is loaded
+with 0 only while both resets are asserted together, as at power-on, so a
+reset of either domain alone neither stops ``ctl_clk`` nor runs it at the
+``clk`` rate. While both resets are asserted, the divider's gate is held
+open and ``ctl_clk`` runs at the ``clk`` rate, so that the control registers
+take their reset values even though the phase is not yet toggling. Only
+constant reset values move through the control logic then, so the faster
+clock needs no timing of its own. The output ``ctl_phase`` is registered from the phase and is
+high in the ``clk`` cycle that ends with a rising edge of ``ctl_clk``. An
+AXI4-Lite master in the ``clk`` domain uses it to place its transfers. In
+scan mode (``test_mode`` high) the divider's gate is held open, so every
+flop shifts on ``clk``.
+
+The lanes and the wavelet have their own clock gates (``fbc_clock_gate``
+around the kit's ICG cell). A gate is open while its unit has work, while
+``scan_en`` is high, and while its domain's reset is asserted, so that the
+reset reaches the state behind it. This is why ``rst_n`` must stay low for at
+least four ``clk`` cycles.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is sampled by a
+register before use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``rst_n``
+     - The core domain: the pixel stream stops accepting, the payload and
+       header streams stop offering, lanes, slots, window and header queue
+       empty, the tile number and the core counters return to 0. The stream
+       ready and valid output registers are cleared from ``rst_n`` itself at
+       the edge that samples it low, so no stream transfer completes in the
+       first cycle of the reset. The control registers keep their values,
+       and AXI4-Lite accesses go on, reading the core counters as 0.
+   * - ``s_axil_aresetn``
+     - The control domain: the registers return to their defaults
+       (``BUDGET`` to 64), and the AXI4-Lite ready and valid outputs are held
+       low. Coding goes on with the budgets that the tiles already carry, and
+       a frame that starts while the control reset is asserted gets the
+       default budget.
+
+Only control state is reset. Datapath registers are not, so the block must
+work from any start value of them, and gate-level simulation from random
+starts checks that. After either reset ends, the first access on any port
+in the next cycle is served normally.
+
+Modes and test
+--------------
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode``
+and ``scan_en`` are high, every clock gate is open, and ``clk`` runs at
+100 MHz. Every flop is a scan flop, in 16 chains balanced by length and
+stitched by location. The chains and the scan ports ``scan_in[15:0]`` and
+``scan_out[15:0]`` are connected by the flow after synthesis. In the RTL the
+scan outputs are tied low.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect 1.6:1, long side east-west, sized by the
+first synthesis for 54% utilization with the macros counted. The estimate
+of the plan is about 5,000 um2 of cells and 2,573 um2 of macros, a core of
+about 150 x 94 um. The floorplan script places everything by query on
+master names and port prefixes:
+
+- West third: tile assembler and wavelet, beside the pixel pins.
+- Lanes 0 and 1 along the north edge and lanes 2 and 3 along the south
+  edge, east of the wavelet. Each lane's two banks stand flush with the edge
+  and mirrored, so that their pin edges face each other across a 20 um
+  channel. The channel holds the bank multiplexer, the read-data register,
+  the decision and the hold buffers for the banks' inputs.
+- The band between the lane rows carries the wavelet's write bus east and
+  the lanes' beats to the packer.
+- Packer and header buffer at the east edge, with the header SRAM flush
+  with the east edge and its pins facing west.
+- Control at the west end of the south edge, beside the AXI4-Lite pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Side
+   * - ``s_pix_*``
+     - west
+   * - ``m_pay_*``, ``m_hdr_*``
+     - east
+   * - ``s_axil_*``, ``scan_*``, ``test_mode``, ``ctl_phase``
+     - south
+   * - ``clk``, ``rst_n``
+     - northwest corner
+
+Every macro has a keep-out halo. Signals route on M1 to M7. The power grid
+has rails on M1 and M2, straps on M5 and M6 with a macro grid over the
+banks, and a mesh on M8 and M9 that carries the block's supply pins.
+
+Power
+-----
+
+Static IR drop must stay within 2% of the supply on each rail. The macro
+power used for IR is 1.0 mW for each 64x64 bank and 0.6 mW for the header
+SRAM, both estimates. The kit's Liberty views of the two macros carry a
+placeholder internal power of about 1.3 pJ a clock edge, so the kit setup
+script removes it from the run-time copies of those views, and power and IR
+use exactly the specified figures.
+
+Timing budgets
+--------------
+
+All at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and
+hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Period less setup uncertainty
+     - 1176 - 35 = 1141 ps
+   * - Read cycle R
+     - bank 218 ps, 240 ps with 10% for its typical-only view, then the
+       wire, the bank multiplexer and setup: about 600 ps spare
+   * - Decision cycle D
+     - about 1000 ps of logic after clock-to-output and setup, the block's
+       critical loop
+   * - Pixel inputs
+     - 1176 - 530 - 35 = 611 ps to the first register
+   * - Stream outputs
+     - 1176 - 590 - 35 = 551 ps from the last register
+   * - AXI4-Lite
+     - 2353 - 940 - 35 = 1378 ps each way
+
+Every output is driven straight from a register, and every input reaches a
+register through little logic. The decision chain is about 900 ps in LVT
+cells, so the block is mapped to LVT first with no full-adder cells, and
+SLVT cells come only from timing repair, at most 35% of all cells. Timing
+that rests on the banks' typical-only views is an estimate.
