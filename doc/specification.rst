@@ -162,8 +162,10 @@ holds:
 
 The first pass takes 64 bits, below every budget, so the cut never falls in
 it. The 96-step rule is part of the code, so a decoder applies it too. It
-binds because a budget of 512 bits alone allows up to 16 + 448 / 4 = 128
-steps. With the rule a context spends at most 96 decisions, 288 cycles, on a
+binds because a budget of 512 bits alone allows up to 127 steps (the first
+pass, one step of 8 bits, then 110 steps of 4 bits). Note that 96 steps emit
+at most 64 + 16 x 8 + 64 x 4 = 448 bits, so at budgets of 56 bytes and more
+the budget never ends a tile. With the rule a context spends at most 96 decisions, 288 cycles, on a
 tile, and each lane finishes a tile at least every 96 cycles.
 
 Payload and header
@@ -263,8 +265,10 @@ Tile numbers
 The assembler gives each well-formed tile the next number of a 16-bit
 counter, which wraps. The counter is 0 after a core reset. When a tile that
 starts a frame is numbered, the counter first moves up to the next multiple
-of 8 (it stays if it is one already). A frame's headers therefore begin a
-new header word, and the numbers skipped are retired without a header. The
+of 8 (it stays if it is one already), and after a tile that ends a frame is
+numbered, it moves up in the same way. A frame's headers therefore begin a
+new header word even when the frame's first tile was dropped, and the
+numbers skipped are retired without a header. The
 number tells apart two tiles with one position in consecutive frames.
 
 Header stream

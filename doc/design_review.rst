@@ -1,0 +1,124 @@
+Paulownia-FBC design review
+===========================
+
+The plan was reviewed against the requirements before any design work, by
+reading and arithmetic only, for faults in normal operation, at limits, in
+errors and mode changes, and against the budgets. Each finding below was
+shown with a failing case and fixed in the plan. The last column names the
+test or run that covers it, or says that it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Frame N codes at 64 bytes and frame N+1 at 16. When frame N+1
+       starts, up to LANES x 8 + 2 = 34 tiles of frame N are still in
+       slots or contexts, and one latched budget cuts them all at 128 bits.
+     - serious
+     - The assembler tags each tile with its frame's budget, the slot
+       descriptor keeps it and the context carries it.
+     - Bench run ``budgets`` (frames at 16, 64 and 16 bytes back to back,
+       every tile compared with the model). Open until the run passes.
+   * - DR-2
+     - A count from a tile's first decision to its last is 3 x (steps - 1)
+       whatever happens at the switch, so a turn lost at every context
+       switch passes. Two tiles with one position in consecutive frames
+       cannot be paired with the model.
+     - serious
+     - Count from the later of the context's previous tile end and the
+       slot becoming ready. Tile number in TUSER on every beat. Both
+       outputs held ready in the sustained run.
+     - Bench run ``workload``: every count equal to 3 x steps, and
+       ``FIGURE tile_cycles``. The sign-off fault that delays the
+       next-slot pointer by one cycle must fail the bench. Open until both
+       pass.
+   * - DR-3
+     - A 48x48 frame has 54 tiles, six full header words and six headers
+       over. With running tile numbers, the next frame's first header
+       lands in byte 6 of a word that has already left.
+     - minor
+     - At each frame start the tile number moves up to a multiple of 8, the
+       skipped numbers are retired, and a frame's last word is padded with
+       zero bytes.
+     - Bench run ``frames54``, header words compared with the model. Open
+       until the run passes.
+   * - DR-4
+     - The divider's phase flop cannot be reset by ``s_axil_aresetn``,
+       which it clocks. Held by ``rst_n``, it stops ``ctl_clk`` or runs it
+       at the core rate during a core-only reset, and left unreset it is
+       unknown in four-state simulation.
+     - serious
+     - The phase is loaded only while both resets are asserted together,
+       the gate is held open then, and ``ctl_phase`` is registered from
+       the phase.
+     - Bench run ``core_reset`` (AXI4-Lite accesses during and right after
+       a core-only reset). The four-state Icarus simulation is not written
+       yet.
+   * - DR-5
+     - An idle lane's clock gate is closed while ``rst_n`` is held, so its
+       valid bits and pointers keep random values and the lane later codes
+       random slots.
+     - serious
+     - Every gate is held open while its domain's reset is asserted, and
+       ``rst_n`` stays low for at least four cycles.
+     - Sign-off gate simulation from random starts and all ones, and the
+       four-state simulation. Neither has run yet.
+   * - DR-6
+     - At the edge that samples ``rst_n`` low, ``s_pix_tready`` and the
+       output valids were computed from the old value, so one transfer
+       completes into logic that is being reset.
+     - serious
+     - The stream ready and valid output registers are cleared straight
+       from ``rst_n`` at its sampling edge.
+     - Bench assertion that no stream handshake completes in reset, in
+       runs ``core_reset`` and ``midtile_reset``. Open until they pass.
+   * - DR-7
+     - With no TLAST, a reset released in row 4 of a tile makes every
+       later group of eight beats straddle two tiles.
+     - serious
+     - TLAST on each tile's eighth beat. After ``rst_n`` beats are dropped
+       until a frame-start beat. A malformed tile is dropped and counted,
+       and the assembler realigns at the next TLAST.
+     - Bench runs ``midtile_reset`` and ``malformed``, tiles and the
+       ``DROPPED`` register compared with the model. Open until they pass.
+   * - DR-8
+     - The decision chain is about 900 ps in LVT cells against about
+       990 ps of budget. RVT cells miss by about 170 ps, the kit's
+       full-adder map adds about 300 ps, and an RVT clock tree exceeds the
+       350 ps insertion cap.
+     - serious
+     - LVT first, SLVT only from repair within 35% of cells, an empty
+       adder map, and the remaining budget kept in the context state.
+     - Placed timing at the slow corner with the decision loop's worst
+       path (runs/), the SLVT share script and the insertion delay script
+       after the tree. Open.
+   * - DR-9
+     - With the kit's row halo a 15 um channel has 308 um2 of rows, and the
+       bank mux, read register, decision and about five hold buffers on
+       each of 156 bank inputs fill 68% of it before the tree and repair.
+     - serious
+     - 20 um channels, lane rows starting further west.
+     - Placement density and displacement in the channels, the global
+       route congestion map, and the floorplan check in CI. Open.
+   * - DR-10
+     - The 64x64 bank's Liberty puts about 1.3 pJ on each clock edge of
+       both ports, about 4.6 mW a bank at 850 MHz, and sign-off adds the
+       specified 1.0 mW to that.
+     - serious
+     - The kit setup script's run-time copies of both macro Liberty views
+       drop the placeholder internal power.
+     - Sign-off power report per macro instance and the IR result. Open.
+   * - DR-11
+     - With the clock root beside the west input registers and the mean
+       arrival weighted east, the west port registers can sit about 55 ps
+       early, outside sign-off's port window.
+     - minor
+     - The clock-tree script keeps port registers within 25 ps of the mean
+       arrival.
+     - Sign-off's clocks check and the skew script after the tree. Open.
