@@ -1,0 +1,182 @@
+// Pixel tile assembler
+
+module fbc_tile_assembler (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        core_reset,
+
+    input  wire        s_pix_tvalid,
+    output reg         s_pix_tready,
+    input  wire [79:0] s_pix_tdata,
+    input  wire [23:0] s_pix_tuser,
+    input  wire        s_pix_tlast,
+
+    input  wire [6:0]  budget,
+    input  wire [15:0] window_base,
+
+    output reg         skip_valid,
+    output reg  [15:0] skip_from,
+    output reg  [2:0]  skip_count,
+
+    output reg         row_valid,
+    output reg  [2:0]  row_index,
+    output reg  [79:0] row_data,
+    output reg  [45:0] tile_desc,
+    input  wire        tile_start_ok,
+
+    output reg  [31:0] dropped_count,
+    output wire        asm_idle,
+    output wire        input_held
+);
+
+    localparam MODE_NORMAL = 2'd0;
+    localparam MODE_DISCARD = 2'd1;
+    localparam MODE_WAIT_FRAME = 2'd2;
+
+    // Input queue of two beats
+    reg  [1:0]  queue_count;
+    reg  [79:0] head_data;
+    reg  [23:0] head_user;
+    reg         head_last;
+    reg  [6:0]  head_budget;
+    reg  [79:0] spare_data;
+    reg  [23:0] spare_user;
+    reg         spare_last;
+    reg  [6:0]  spare_budget;
+
+    wire        push = s_pix_tvalid & s_pix_tready;
+    wire        pop;
+    wire        head_valid = (queue_count != 2'd0);
+    wire [1:0]  queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
+    wire        head_from_input = push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop));
+    wire        head_from_spare = pop & (queue_count == 2'd2);
+    wire        spare_from_input = push & (((queue_count == 2'd1) & ~pop) | ((queue_count == 2'd2) & pop));
+
+    // Capture the budget with every beat. The first beat of a tile then keeps the value of its accepting edge.
+    always @(posedge clk) begin
+        if (head_from_input) begin
+            head_data <= s_pix_tdata;
+            head_user <= s_pix_tuser;
+            head_last <= s_pix_tlast;
+            head_budget <= budget;
+        end else if (head_from_spare) begin
+            head_data <= spare_data;
+            head_user <= spare_user;
+            head_last <= spare_last;
+            head_budget <= spare_budget;
+        end
+
+        if (spare_from_input) begin
+            spare_data <= s_pix_tdata;
+            spare_user <= s_pix_tuser;
+            spare_last <= s_pix_tlast;
+            spare_budget <= budget;
+        end
+    end
+
+    // Tile check state
+    reg  [1:0]  mode;
+    reg  [2:0]  beat_index;
+    reg  [23:0] tile_user;
+    reg  [6:0]  tile_budget;
+    reg  [6:0]  frame_budget;
+    reg  [15:0] tile_count;
+    reg         window_room;
+
+    wire first_beat = ((mode == MODE_WAIT_FRAME) & head_user[22]) | ((mode == MODE_NORMAL) & (beat_index == 3'd0));
+    wire middle_beat = (mode == MODE_NORMAL) & (beat_index != 3'd0) & (beat_index != 3'd7);
+    wire final_beat = (mode == MODE_NORMAL) & (beat_index == 3'd7);
+    wire skip_beat = (mode == MODE_DISCARD) | ((mode == MODE_WAIT_FRAME) & ~head_user[22]);
+    wire user_match = (head_user == tile_user);
+
+    // Hold a first beat until the wavelet can start a tile, and a final beat until the window has room
+    assign pop = head_valid & (skip_beat | middle_beat | (first_beat & tile_start_ok) | (final_beat & window_room));
+
+    wire forward = pop & ((first_beat & ~head_last)
+                        | (middle_beat & user_match & ~head_last)
+                        | (final_beat & user_match & head_last));
+    wire commit = pop & final_beat & user_match & head_last;
+    wire drop = pop & ((first_beat & head_last)
+                     | (middle_beat & (~user_match | head_last))
+                     | (final_beat & (~user_match | ~head_last)));
+    wire lose_alignment = pop & ~head_last & ((middle_beat & ~user_match) | final_beat);
+
+    // Number the tile, aligned to eight at a frame start
+    wire        frame_start = tile_user[22];
+    wire        count_unaligned = (tile_count[2:0] != 3'd0);
+    wire [15:0] count_aligned = {tile_count[15:3] + {12'd0, count_unaligned}, 3'd0};
+    wire [15:0] tile_number = frame_start ? count_aligned : tile_count;
+
+    // Accept and check beats
+    always @(posedge clk) begin
+        if (core_reset) begin
+            queue_count <= 2'd0;
+            mode <= MODE_WAIT_FRAME;
+            beat_index <= 3'd0;
+            tile_count <= 16'd0;
+            dropped_count <= 32'd0;
+            row_valid <= 1'b0;
+            skip_valid <= 1'b0;
+        end else begin
+            queue_count <= queue_count_next;
+            row_valid <= forward;
+            skip_valid <= commit & frame_start & count_unaligned;
+
+            if (drop) begin
+                dropped_count <= dropped_count + 32'd1;
+            end
+
+            if (commit) begin
+                tile_count <= tile_number + 16'd1;
+            end
+
+            if (pop & first_beat) begin
+                mode <= MODE_NORMAL;
+                beat_index <= head_last ? 3'd0 : 3'd1;
+            end else if (lose_alignment) begin
+                mode <= MODE_DISCARD;
+                beat_index <= 3'd0;
+            end else if (pop & (middle_beat | final_beat)) begin
+                beat_index <= head_last ? 3'd0 : beat_index + 3'd1;
+            end else if (pop & (mode == MODE_DISCARD) & head_last) begin
+                mode <= MODE_NORMAL;
+            end
+        end
+    end
+
+    // Clear the stream ready at the edge that samples rst_n low
+    wire [1:0] queue_count_after = core_reset ? 2'd0 : queue_count_next;
+
+    always @(posedge clk) begin
+        s_pix_tready <= rst_n & window_room & (queue_count_after <= 2'd1);
+    end
+
+    // Keep the tile fields from its first beat
+    always @(posedge clk) begin
+        if (pop & first_beat) begin
+            tile_user <= head_user;
+            tile_budget <= head_user[22] ? head_budget : frame_budget;
+        end
+        if (pop & first_beat & head_user[22]) begin
+            frame_budget <= head_budget;
+        end
+    end
+
+    // Check the header window against the next number
+    always @(posedge clk) begin
+        window_room <= ((tile_count + 16'd8 - window_base) <= 16'd64);
+    end
+
+    // Register the row and its tile for the wavelet
+    always @(posedge clk) begin
+        row_index <= beat_index;
+        row_data <= head_data;
+        tile_desc <= {tile_budget, tile_user[23], tile_user[21:20], tile_user[19:10], tile_user[9:0], tile_number};
+        skip_from <= tile_count;
+        skip_count <= 3'd0 - tile_count[2:0];
+    end
+
+    assign asm_idle = (queue_count == 2'd0) & ~row_valid & ((mode != MODE_NORMAL) | (beat_index == 3'd0));
+    assign input_held = ~window_room;
+
+endmodule

@@ -1,0 +1,29 @@
+// Single-port 256x64 SRAM model
+
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] memory [0:255];
+
+    // Write the whole word, read through the output register
+    always @(posedge clk) begin
+        if (ce_in & we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // Return the old word on a write, as the kit's model does, and hold the
+    // output while the macro is not enabled
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

@@ -1,0 +1,31 @@
+// 1R1W 64x64 register file model
+
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:63];
+
+    // Write the bits selected by the mask
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Register the read word and hold it while the read is not enabled
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+endmodule

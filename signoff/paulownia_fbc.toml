@@ -1,0 +1,32 @@
+include = "signoff/paulownia_fbc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/paulownia_fbc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/paulownia_fbc/base/6_final.odb"
+gds = "build/flow/results/asap7/paulownia_fbc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Both macros take their views from the run-time kit, whose Liberty has the
+# placeholder internal power removed. The kit's own Verilog models have the
+# wrong ports (64x64) or OR new data into the old word (256x64).
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
