@@ -59,7 +59,8 @@
       "+test=midtile_reset",
       "+test=malformed",
       "+test=budget_range",
-      "+test=full_lanes"
+      "+test=full_lanes",
+      "+test=sparse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -240,8 +240,8 @@ number of cycles from the later of two events to the tile's last decision:
 
 With no backpressure, a tile whose slot was complete before its context
 finished the previous tile counts exactly 3 x steps. A tile that found its
-context idle counts 3 x steps plus 0, 1 or 2, the wait for the context's
-turn. Every turn on which the context holds the tile but cannot decide adds
+context idle counts 3 x steps plus the wait for an idle context's turn, which
+is 0 when every context of the lane was idle and at most 2 otherwise. Every turn on which the context holds the tile but cannot decide adds
 3\. A cycle lost when a context changes tiles therefore shows in every count.
 The count saturates at 65535.
 

@@ -477,6 +477,17 @@ def full_lanes():
     return run
 
 
+def sparse():
+    # Each tile is a frame of its own, drained before the next, so it always
+    # finds every context of its lane idle
+    run = Run("sparse", 11)
+    run.budget(40)
+    for index in range(18):
+        run.frame([run.content.mixed()], [(index, 0, index % 3)])
+        run.drain()
+    return run
+
+
 # Run checks
 
 def worst_case_check(run):
@@ -532,6 +543,7 @@ RUNS = [
     (malformed, malformed_check),
     (budget_range, lambda run: expect(run, 0, 1, [16, 40, 64])),
     (full_lanes, worst_case_check),
+    (sparse, lambda run: expect(run, 0, 1, [40])),
 ]
 
 

@@ -270,11 +270,15 @@ module fbc_lane_coder (
 
     // Record the qtops in the first pass
     reg [63:0] qtops_next;
+    integer    record;
 
     always @(*) begin
-        qtops_next = decide_qtops;
-        if (decide_first) begin
-            qtops_next[4*decide_quad +: 4] = decide_nibble0;
+        for (record = 0; record < 16; record = record + 1) begin
+            if (decide_first && decide_quad == record[3:0]) begin
+                qtops_next[4*record +: 4] = decide_nibble0;
+            end else begin
+                qtops_next[4*record +: 4] = decide_qtops[4*record +: 4];
+            end
         end
     end
 

@@ -117,6 +117,7 @@ module paulownia_fbc_tb;
   int    ready_mode = READY_ALWAYS;
   bit    input_gaps = 1'b0;
   bit    workload = 1'b0;
+  bit    sparse = 1'b0;
 
   // case files
   logic [111:0] stim_mem [0:STIM_MAX-1];
@@ -566,6 +567,9 @@ module paulownia_fbc_tb;
       fail($sformatf("%s: cycle count %0d above 3 x %0d steps + 2 with no backpressure", tile_name(i), count, steps));
     else if (workload && tid_used[tid] && count != 3 * steps)
       fail($sformatf("%s on TID %0d: cycle count %0d, expected exactly %0d with the lanes full", tile_name(i), tid,
+                     count, 3 * steps));
+    else if (sparse && count != 3 * steps)
+      fail($sformatf("%s: cycle count %0d, expected exactly %0d on a lane with every context idle", tile_name(i),
                      count, 3 * steps));
     tid_used[tid] = 1'b1;
 
@@ -1208,6 +1212,7 @@ module paulownia_fbc_tb;
     rng_hdr = rng_step(32'hc2b2ae35 ^ (seed << 7));
     rng_axi = rng_step(32'h27d4eb2f ^ (seed << 11));
     workload = (test_name == "workload");
+    sparse = (test_name == "sparse");
     if (test_name == "random1" || test_name == "random2") begin
       ready_mode = READY_RANDOM;
       input_gaps = 1'b1;
