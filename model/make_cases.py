@@ -433,16 +433,17 @@ def malformed():
     good()
     short(6, end=True)
 
-    # Frame 1: the skip completes frame 0's word, and ends on a word boundary
+    # Frame 1: the skip completes frame 0's word, and ends inside a word
     good(start=True)
-    for index in range(14):
+    for index in range(13):
         good()
         if index == 6:
             unterminated()
             run.send([(0, model.pack_user(999, 0, 0), True)])
     good(end=True)
 
-    # Frame 2: its frame-start tile is dropped, and numbering goes on
+    # Frame 2: its frame-start tile is dropped, and numbering goes on from
+    # the word boundary that frame 1's end moved it to
     changed_user(2, start=True)
     for _ in range(9):
         good()

@@ -96,8 +96,10 @@ module fbc_packer #(
         end
     end
 
+    // Load the skid data on every beat taken, so that m_pay_tready reaches
+    // only the output registers
     always @(posedge clk) begin
-        if (take & ~output_open) begin
+        if (take) begin
             skid_data <= pick_data;
             skid_id   <= pick_id;
             skid_user <= pick_user;

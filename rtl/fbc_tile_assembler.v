@@ -33,7 +33,7 @@ module fbc_tile_assembler (
     localparam MODE_DISCARD = 2'd1;
     localparam MODE_WAIT_FRAME = 2'd2;
 
-    // Input queue of two beats
+    // Queue two input beats
     reg  [1:0]  queue_count;
     reg  [79:0] head_data;
     reg  [23:0] head_user;
@@ -74,7 +74,7 @@ module fbc_tile_assembler (
         end
     end
 
-    // Tile check state
+    // Classify the head beat
     reg  [1:0]  mode;
     reg  [2:0]  beat_index;
     reg  [23:0] tile_user;
@@ -89,8 +89,8 @@ module fbc_tile_assembler (
     wire skip_beat = (mode == MODE_DISCARD) | ((mode == MODE_WAIT_FRAME) & ~head_user[22]);
     wire user_match = (head_user == tile_user);
 
-    // Hold a first beat until the wavelet can start a tile, and a final beat until the window has room
-    assign pop = head_valid & (skip_beat | middle_beat | (first_beat & tile_start_ok) | (final_beat & window_room));
+    // Hold a first beat until the wavelet can start a tile
+    assign pop = head_valid & (skip_beat | middle_beat | final_beat | (first_beat & tile_start_ok));
 
     wire forward = pop & ((first_beat & ~head_last)
                         | (middle_beat & user_match & ~head_last)
@@ -101,11 +101,15 @@ module fbc_tile_assembler (
                      | (final_beat & (~user_match | ~head_last)));
     wire lose_alignment = pop & ~head_last & ((middle_beat & ~user_match) | final_beat);
 
-    // Number the tile, aligned to eight at a frame start
+    // Number the tile, aligned to eight at a frame start and after a frame
+    // end. The alignment after a frame end waits for the next tile, so that
+    // one tile never reports two skips.
+    reg         end_pending;
     wire        frame_start = tile_user[22];
+    wire        align = frame_start | end_pending;
     wire        count_unaligned = (tile_count[2:0] != 3'd0);
     wire [15:0] count_aligned = {tile_count[15:3] + {12'd0, count_unaligned}, 3'd0};
-    wire [15:0] tile_number = frame_start ? count_aligned : tile_count;
+    wire [15:0] tile_number = align ? count_aligned : tile_count;
 
     // Accept and check beats
     always @(posedge clk) begin
@@ -114,13 +118,14 @@ module fbc_tile_assembler (
             mode <= MODE_WAIT_FRAME;
             beat_index <= 3'd0;
             tile_count <= 16'd0;
+            end_pending <= 1'b0;
             dropped_count <= 32'd0;
             row_valid <= 1'b0;
             skip_valid <= 1'b0;
         end else begin
             queue_count <= queue_count_next;
             row_valid <= forward;
-            skip_valid <= commit & frame_start & count_unaligned;
+            skip_valid <= commit & align & count_unaligned;
 
             if (drop) begin
                 dropped_count <= dropped_count + 32'd1;
@@ -128,6 +133,7 @@ module fbc_tile_assembler (
 
             if (commit) begin
                 tile_count <= tile_number + 16'd1;
+                end_pending <= tile_user[23];
             end
 
             if (pop & first_beat) begin
@@ -144,7 +150,10 @@ module fbc_tile_assembler (
         end
     end
 
-    // Clear the stream ready at the edge that samples rst_n low
+    // Hold the input while the header window has no room. The ready register
+    // falls two cycles after a number is taken, and at most four beats of the
+    // next tile can be accepted by then, so no tile is numbered without room.
+    // Clear the stream ready at the edge that samples rst_n low.
     wire [1:0] queue_count_after = core_reset ? 2'd0 : queue_count_next;
 
     always @(posedge clk) begin
@@ -164,7 +173,11 @@ module fbc_tile_assembler (
 
     // Check the header window against the next number
     always @(posedge clk) begin
-        window_room <= ((tile_count + 16'd8 - window_base) <= 16'd64);
+        if (core_reset) begin
+            window_room <= 1'b1;
+        end else begin
+            window_room <= ((tile_count + 16'd8 - window_base) <= 16'd64);
+        end
     end
 
     // Register the row and its tile for the wavelet

@@ -37,7 +37,7 @@ module fbc_wavelet #(
         .gated_clk   (wavelet_clk)
     );
 
-    // Level 1 row predict
+    // Predict along each row
     wire [79:0] row_sample;
     wire [43:0] row_detail;
 
@@ -67,7 +67,7 @@ module fbc_wavelet #(
         row_predict_detail <= row_detail;
     end
 
-    // Level 1 row update
+    // Update along each row
     wire [43:0] row_smooth;
 
     reg         row_update_valid;
@@ -92,7 +92,7 @@ module fbc_wavelet #(
         row_update_line <= {row_predict_detail, row_smooth};
     end
 
-    // Level 1 column predict, one row at a time
+    // Predict down the columns, one row at a time
     wire        column_last = row_update_last;
     wire        column_pair = ~row_update_index[0] & (row_update_index != 3'd0);
     wire [95:0] column_detail;
@@ -105,7 +105,8 @@ module fbc_wavelet #(
     reg  [95:0] column_predict_detail;
     reg  [87:0] column_predict_even;
 
-    // Take the last row through its own subtractor, so the row select acts late
+    // Take the mirrored last row through its own subtractor, so that the row
+    // select acts after the adders and stays off the critical path
     generate
         for (column = 0; column < 8; column = column + 1) begin : column_predict
             wire [11:0] inner_detail;
@@ -137,7 +138,7 @@ module fbc_wavelet #(
         column_predict_even <= column_even_line;
     end
 
-    // Level 1 column update
+    // Update down the columns
     wire [95:0] column_smooth;
 
     reg  [95:0] column_detail_line;
@@ -172,7 +173,7 @@ module fbc_wavelet #(
         low_row <= column_smooth[47:0];
     end
 
-    // Level 2 row predict
+    // Predict along the level 2 rows
     wire [25:0] low_detail;
 
     reg         low_predict_valid;
@@ -200,7 +201,7 @@ module fbc_wavelet #(
         low_predict_detail <= low_detail;
     end
 
-    // Level 2 row update
+    // Update along the level 2 rows
     wire [25:0] low_smooth;
 
     reg         low_update_valid;
@@ -228,7 +229,7 @@ module fbc_wavelet #(
         low_update_line <= {low_predict_detail, low_smooth};
     end
 
-    // Level 2 column predict
+    // Predict down the level 2 columns
     wire        band_last = low_update_last;
     wire [55:0] band_detail;
 
@@ -271,7 +272,7 @@ module fbc_wavelet #(
         band_predict_even <= band_even_line;
     end
 
-    // Level 2 column update
+    // Update down the level 2 columns
     wire [55:0] band_smooth;
     wire [55:0] band_detail_line;
 
@@ -403,7 +404,7 @@ module fbc_wavelet #(
         end
     endgenerate
 
-    // Drain control
+    // Track the drain store
     reg  [223:0] drain_top;
     reg  [575:0] drain_rest;
     reg  [45:0]  drain_desc;
@@ -447,7 +448,11 @@ module fbc_wavelet #(
         end
     end
 
-    // Hold the next tile while a finished one cannot leave the gather store in time
+    // Let a new tile start only if the gather store is copied out before the
+    // tile's first write, five cycles after its first row arrives. A commit is
+    // copied out eight cycles after its row arrives at the earliest, so a
+    // commit at the input or in the first stage blocks a start, and a busy
+    // drain store must already be sending word 9 or later.
     wire commit_early = commit_in | (row_predict_valid & (row_predict_index == 3'd7));
     wire commit_late = (row_update_valid & row_update_last)
                      | (column_predict_valid & (column_predict_band == 2'd3))
@@ -459,7 +464,7 @@ module fbc_wavelet #(
 
     assign tile_start_ok = ~(commit_early | commit_late | gather_full) | (~commit_early & drain_free_soon);
 
-    // Stage valid bits and tile control
+    // Advance the stage valid bits and tile control
     always @(posedge wavelet_clk) begin
         if (core_reset) begin
             row_predict_valid <= 1'b0;

@@ -12,8 +12,9 @@ module fbc_wavelet_predict #(
     wire [WIDTH+1:0] twice_detail;
     wire             pair_odd;
 
-    // Form twice the detail in one three-input sum. The parity term makes the
-    // sum even, so halving it equals the floor of the neighbour mean.
+    // Form twice the detail as one three-input sum. Adding the parity of the
+    // neighbour sum makes it even, so half of it is exactly the odd sample
+    // less the rounded-down neighbour mean.
     assign pair_odd = even_left[0] ^ even_right[0];
     assign twice_detail = {odd[WIDTH-1], odd, 1'b0}
                         - {{2{even_left[WIDTH-1]}}, even_left}

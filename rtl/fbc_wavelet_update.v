@@ -11,8 +11,9 @@ module fbc_wavelet_update #(
 
     wire [WIDTH+2:0] scaled_sum;
 
-    // Add the even sample at four times its weight, so one quarter of the
-    // sum is the even sample plus the rounded-down quarter of the details
+    // Add the even sample at four times its weight, with the rounding
+    // constant, so that a quarter of the sum is the even sample plus the
+    // rounded-down quarter of the details.
     assign scaled_sum = {even[WIDTH-1], even, 2'b10}
                       + {{2{detail_left[WIDTH]}}, detail_left}
                       + {{2{detail_right[WIDTH]}}, detail_right};

@@ -483,6 +483,8 @@ module paulownia_fbc_tb;
     end
     track_number++;
     track_good++;
+    if (user[23])
+      track_number = (track_number + 16'd7) & 16'hfff8;
     if (user[23]) begin
       frames_sent++;
       note($sformatf("cycle %0d: frame %0d sent, %0d tiles numbered in segment %0d, %0d of %0d tiles and %0d header words out",
