@@ -225,10 +225,11 @@ with SLVERR. A write to a read-only register is refused with SLVERR.
      - ``BUDGET``
      - RW
      - 64
-     - [6:0] tile budget in bytes. A write of a value from 16 to 64 with
-       ``s_axil_wstrb[0]`` set is taken. Any other value is refused with
-       SLVERR. With ``s_axil_wstrb[0]`` clear, nothing changes and the
-       response is OKAY.
+     - [6:0] tile budget in bytes, [31:7] read 0. A write forms a new
+       value from the strobed bytes of ``s_axil_wdata`` and the register's
+       other bytes. A new value from 16 to 64 is taken with OKAY, and any
+       other is refused with SLVERR. A write with no strobe set changes
+       nothing and gets OKAY.
    * - 0x0C
      - ``STATUS``
      - RO
