@@ -296,13 +296,15 @@ Requests that meet
        order in which its contexts pushed the beats. The order between
        tiles is free.
    * - ``rst_n`` asserted alone
-     - The pixel, payload and header streams complete no transfer from the
-       edge that samples ``rst_n`` low until the cycle after it is sampled
-       high. Tiles in flight are lost. AXI4-Lite goes on and reads the
+     - A stream transfer at the edge that first samples ``rst_n`` low
+       still completes, because its ready and valid were set before the
+       reset. From the next edge on, the pixel, payload and header streams
+       complete no transfer until ``rst_n`` has been sampled high. Tiles in flight are lost. AXI4-Lite goes on and reads the
        core counters as 0. ``ctl_clk`` keeps running.
    * - ``s_axil_aresetn`` asserted alone
-     - AXI4-Lite completes no transfer from the ``ctl_clk`` edge that
-       samples it low until the edge after it is sampled high. ``BUDGET``
+     - AXI4-Lite completes no transfer after the ``ctl_clk`` edge that
+       first samples it low, up to and including the edge after the one
+       that samples it high. ``BUDGET``
        returns to 64. Tiles in flight and the streams are not affected.
    * - Both resets asserted together
      - As both rows above. The divider's phase is set, and ``ctl_clk``
