@@ -24,7 +24,7 @@ test or run that covers it, or says that it is still open.
      - The assembler tags each tile with its frame's budget, the slot
        descriptor keeps it and the context carries it.
      - Bench run ``budgets`` (frames at 16, 64 and 16 bytes back to back,
-       every tile compared with the model). Open until the run passes.
+       every tile compared with the model) passes.
    * - DR-2
      - A count from a tile's first decision to its last is 3 x (steps - 1)
        whatever happens at the switch, so a turn lost at every context
@@ -34,10 +34,10 @@ test or run that covers it, or says that it is still open.
      - Count from the later of the context's previous tile end and the
        slot becoming ready. Tile number in TUSER on every beat. Both
        outputs held ready in the sustained run.
-     - Bench run ``workload``: every count equal to 3 x steps, and
-       ``FIGURE tile_cycles``. The sign-off fault that delays the
-       next-slot pointer by one cycle must fail the bench. Open until both
-       pass.
+     - Bench run ``workload`` passes with every count equal to 3 x steps
+       and ``FIGURE tile_cycles 32`` at three lanes. The sign-off fault
+       ``tests/faults/next_slot_late.patch``, which makes a context wait a
+       turn for its next slot, fails the bench.
    * - DR-3
      - A 48x48 frame has 54 tiles, six full header words and six headers
        over. With running tile numbers, the next frame's first header
@@ -46,8 +46,8 @@ test or run that covers it, or says that it is still open.
      - At each frame start the tile number moves up to a multiple of 8, the
        skipped numbers are retired, and a frame's last word is padded with
        zero bytes.
-     - Bench run ``frames54``, header words compared with the model. Open
-       until the run passes.
+     - Bench run ``frames54``, header words compared with the model,
+       passes.
    * - DR-4
      - The divider's phase flop cannot be reset by ``s_axil_aresetn``,
        which it clocks. Held by ``rst_n``, it stops ``ctl_clk`` or runs it
@@ -58,8 +58,9 @@ test or run that covers it, or says that it is still open.
        the gate is held open then, and ``ctl_phase`` is registered from
        the phase.
      - Bench run ``core_reset`` (AXI4-Lite accesses during and right after
-       a core-only reset). The four-state Icarus simulation is not written
-       yet.
+       a core-only reset) passes. The four-state Icarus simulation
+       (``make fourstate``) passes and fails when the phase load is
+       removed or taken from the core reset alone.
    * - DR-5
      - An idle lane's clock gate is closed while ``rst_n`` is held, so its
        valid bits and pointers keep random values and the lane later codes
@@ -67,8 +68,10 @@ test or run that covers it, or says that it is still open.
      - serious
      - Every gate is held open while its domain's reset is asserted, and
        ``rst_n`` stays low for at least four cycles.
-     - Sign-off gate simulation from random starts and all ones, and the
-       four-state simulation. Neither has run yet.
+     - The four-state simulation checks that every gate passes each clock
+       edge while its reset is asserted, and fails when a lane's gate
+       leaves the reset out. Sign-off's gate simulation from random starts
+       has not run yet.
    * - DR-6
      - At the edge that samples ``rst_n`` low, ``s_pix_tready`` and the
        output valids were computed from the old value, so one transfer
@@ -77,7 +80,7 @@ test or run that covers it, or says that it is still open.
      - The stream ready and valid output registers are cleared straight
        from ``rst_n`` at its sampling edge.
      - Bench assertion that no stream handshake completes in reset, in
-       runs ``core_reset`` and ``midtile_reset``. Open until they pass.
+       runs ``core_reset`` and ``midtile_reset``, passes.
    * - DR-7
      - With no TLAST, a reset released in row 4 of a tile makes every
        later group of eight beats straddle two tiles.
@@ -86,7 +89,7 @@ test or run that covers it, or says that it is still open.
        until a frame-start beat. A malformed tile is dropped and counted,
        and the assembler realigns at the next TLAST.
      - Bench runs ``midtile_reset`` and ``malformed``, tiles and the
-       ``DROPPED`` register compared with the model. Open until they pass.
+       ``DROPPED`` register compared with the model, pass.
    * - DR-8
      - The decision chain is about 900 ps in LVT cells against about
        990 ps of budget. RVT cells miss by about 170 ps, the kit's
@@ -95,17 +98,19 @@ test or run that covers it, or says that it is still open.
      - serious
      - LVT first, SLVT only from repair within 35% of cells, an empty
        adder map, and the remaining budget kept in the context state.
-     - Placed timing at the slow corner with the decision loop's worst
-       path (runs/), the SLVT share script and the insertion delay script
-       after the tree. Open.
+     - Placed timing at the slow corner meets with +127.7 ps, the decision
+       loop's worst path at +440.9 ps, with no SLVT cell
+       (runs/placement_850.rst). The SLVT share and insertion delay after
+       the tree are still open.
    * - DR-9
      - With the kit's row halo a 15 um channel has 308 um2 of rows, and the
        bank mux, read register, decision and about five hold buffers on
        each of 156 bank inputs fill 68% of it before the tree and repair.
      - serious
      - 20 um channels, lane rows starting further west.
-     - Placement density and displacement in the channels, the global
-       route congestion map, and the floorplan check in CI. Open.
+     - The floorplan check in CI holds the 20 um channels and keeps cells
+       out of the halos. Channel density and the global route congestion
+       map are still open.
    * - DR-10
      - The 64x64 bank's Liberty puts about 1.3 pJ on each clock edge of
        both ports, about 4.6 mW a bank at 850 MHz, and sign-off adds the
@@ -113,7 +118,9 @@ test or run that covers it, or says that it is still open.
      - serious
      - The kit setup script's run-time copies of both macro Liberty views
        drop the placeholder internal power.
-     - Sign-off power report per macro instance and the IR result. Open.
+     - The kit setup script removes the placeholder power, and the flow
+       reads the copies. The sign-off power report per macro instance and
+       the IR result are still open.
    * - DR-11
      - With the clock root beside the west input registers and the mean
        arrival weighted east, the west port registers can sit about 55 ps

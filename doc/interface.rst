@@ -218,9 +218,9 @@ with SLVERR. A write to a read-only register is refused with SLVERR.
    * - 0x04
      - ``CAPABILITY``
      - RO
-     - 0x00600834
-     - [3:0] lanes, [7:4] contexts per lane (3), [11:8] slots per lane
-       (8), [23:16] step bound (96); shown for ``LANES`` = 4
+     - 0x00600833
+     - [3:0] lanes (3), [7:4] contexts per lane (3), [11:8] slots per
+       lane (8), [23:16] step bound (96)
    * - 0x08
      - ``BUDGET``
      - RW

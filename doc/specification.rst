@@ -9,9 +9,12 @@ over 2x2 quads of coefficients, and cut at the frame's budget of 16 to 64
 bytes. One block serves one encoder pipe, and a chip carries two.
 
 The block is one flat level, ``paulownia_fbc``, closed in ASAP7 at 850 MHz.
-It holds four coder lanes (the parameter ``LANES``, 3 or 4), eight 1R1W
-64x64 register files for the lanes' tile slots and one single-port 256x64
-SRAM for the length headers.
+It holds three coder lanes, six 1R1W 64x64 register files for the lanes'
+tile slots and one single-port 256x64 SRAM for the length headers. The lane
+count is the parameter ``LANES``, which the requirements allow to be 3 or 4.
+The first synthesis gave about 49,800 cells without buffers at three lanes
+and about 58,700 at four, so ``LANES`` is 3, the count nearest the planned
+50,000 (runs/synthesis_lanes.rst).
 
 The ports and registers are specified in the interface document
 (doc/interface.rst). This document gives the function, the exact code, the
@@ -53,11 +56,12 @@ and one byte on the header stream (``m_hdr_``).
        ``fbc_ram_sp_256x64``
      - Wrappers, and the only modules that instantiate kit cells or macros.
 
-Rates at 850 MHz with four lanes: the pixel stream can deliver a tile every 8
-cycles, the wavelet writes one every 16 cycles, and the lanes together finish
-a tile at least every 24 cycles. That is 64 samples in 24 cycles, or
-2.27 Gsample/s at worst, against the 1.5 Gsample/s that 8K at 30 frames a
-second needs in 4:2:0.
+Rates at 850 MHz with three lanes: the pixel stream can deliver a tile every
+10 cycles, the wavelet writes one every 16 cycles, and the lanes together
+finish a tile at least every 32 cycles (96 / LANES). That is 64 samples in 32
+cycles, or 1.7 Gsample/s at worst, against the 1.5 Gsample/s that 8K at 30
+frames a second needs in 4:2:0. Four lanes would give 24 cycles and
+2.27 Gsample/s.
 
 The code
 --------
@@ -419,14 +423,14 @@ Floorplan
 ---------
 
 The core is a rectangle of aspect 1.6:1, long side east-west, sized by the
-first synthesis for 54% utilization with the macros counted. The estimate
-of the plan is about 5,000 um2 of cells and 2,573 um2 of macros, a core of
-about 150 x 94 um. The floorplan script places everything by query on
+first synthesis for 54% utilization with the macros counted. The floorplan
+script computes the size from the synthesized cell area, so it follows the
+netlist. The floorplan script places everything by query on
 master names and port prefixes:
 
 - West third: tile assembler and wavelet, beside the pixel pins.
-- Lanes 0 and 1 along the north edge and lanes 2 and 3 along the south
-  edge, east of the wavelet. Each lane's two banks stand flush with the edge
+- Lanes 0 and 1 along the north edge and lane 2 along the south edge
+  (lane 3 too, if ``LANES`` is 4), east of the wavelet. Each lane's two banks stand flush with the edge
   and mirrored, so that their pin edges face each other across a 20 um
   channel. The channel holds the bank multiplexer, the read-data register,
   the decision and the hold buffers for the banks' inputs.

@@ -1,7 +1,7 @@
 // Paulownia-FBC top level
 
 module paulownia_fbc #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,

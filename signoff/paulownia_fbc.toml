@@ -19,14 +19,30 @@ sdc = ["constraints/shift.sdc"]
 # wrong ports (64x64) or OR new data into the old word (256x64).
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "build/kit/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.v"]
+
+# Port drive and load, derived in doc/integration.rst
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# A context that ends a tile must start the next one at its very next turn
+# (DR-2), and the workload run's exact cycle counts must show a lost turn
+[[fault]]
+patch = "tests/faults/next_slot_late.patch"
+fails = "bench"

@@ -1,0 +1,211 @@
+# Paulownia-FBC build
+
+SHELL := /bin/bash
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+BUILD := $(PROJECT)/build
+KIT := $(BUILD)/kit/asap7
+WORK := $(BUILD)/flow
+VARIANT ?= base
+RESULTS := $(WORK)/results/asap7/paulownia_fbc/$(VARIANT)
+LOGS := $(WORK)/logs/asap7/paulownia_fbc/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/paulownia_fbc/$(VARIANT)
+
+# Every tool runs on the same eight cores
+CPUS ?= 0-7
+NUM_CORES := 8
+PIN := taskset -c $(CPUS)
+
+RTL_FILES ?=
+ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(WORK) PLATFORM_DIR=$(KIT) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
+
+.PHONY: all flow kit stage-check synth floorplan global-place place check-floorplan check-withdrawn \
+	cts grt route final gds layout views clock-report route-drc vt-share utilization layout-checks \
+	signoff-early fourstate scan-shift picture ci times clean-flow clean
+
+all: flow
+
+flow: place check-floorplan check-withdrawn
+
+# Run-time kit, rebuilt when its inputs change
+kit:
+	$(PYTHON) $(PROJECT)/flow/setup_kit.py --target $(KIT)
+
+# Stage reuse by content. Before the flow runs, a stage whose inputs hash as
+# they did when it last succeeded keeps its results, touched in stage order so
+# that make takes them as current; the first stage whose inputs differ is
+# removed with every stage after it. A stage's hash is recorded once it
+# succeeds.
+STAGES := $(PYTHON) $(PROJECT)/flow/stage_inputs.py --project $(PROJECT) \
+	--config $(PROJECT)/flow/config.mk --kit $(KIT) \
+	--results $(RESULTS) --logs $(LOGS) --reports $(REPORTS)
+
+stage-check: kit
+	@$(STAGES) check -- $(ORFS)
+
+synth: stage-check
+	$(ORFS) synth
+	@$(STAGES) record synth
+
+floorplan: synth
+	$(ORFS) floorplan
+	@$(STAGES) record floorplan
+
+# Global placement with its checks, the part of the flow that CI runs
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
+	@$(STAGES) record place
+
+place: floorplan
+	$(ORFS) place
+	@$(STAGES) record place
+
+# Clock tree, with its timing repair. The clock report is printed here and
+# judged on the final layout.
+cts: place
+	$(ORFS) cts
+	@$(STAGES) record cts
+	-$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
+
+# Global route, which must end without overflow
+grt: cts
+	$(ORFS) grt
+	@$(STAGES) record grt
+
+# Detailed route, antenna repair and fill cells
+route: grt
+	$(ORFS) route
+	@$(STAGES) record route
+
+# Density fill and the final report on extracted parasitics
+final: route
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc
+	@$(STAGES) record final
+
+# The flow's GDS rule always merges again, so it runs only when the final
+# DEF is newer than the GDS
+gds: final
+	@if [ $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def ]; then \
+	  echo "6_final.gds is current"; \
+	else \
+	  $(ORFS) gds; \
+	fi
+
+layout: gds layout-checks
+
+layout-checks:
+	$(MAKE) --no-print-directory route-drc
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final
+	$(MAKE) --no-print-directory utilization UTILIZATION_STAGE=6_final
+
+# Clock insertion delay, skew and port registers against the mean arrival,
+# from the database of CLOCK_STAGE (with its SPEF when there is one)
+CLOCK_STAGE ?= 6_final
+CLOCK_LIMITS ?= --insertion clk=350 --insertion ctl_clk=420 --skew 80 --port-window 25
+clock-report:
+	@mkdir -p $(REPORTS)
+	cd $(PROJECT) && FBC_PROJECT=$(PROJECT) FBC_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb FBC_KIT=$(KIT) \
+	FBC_SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	FBC_FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
+	FBC_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef) \
+	FBC_CLOCK_LIMITS="$(CLOCK_LIMITS)" FBC_REPORT=$(REPORTS)/$(CLOCK_STAGE)_clocks.rpt \
+	$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/clock_report.tcl
+
+# Violations that the detailed router left
+route-drc:
+	@count=$$(cat $(REPORTS)/5_route_drc_count.txt) && echo "router: $$count violations left" && [ "$$count" -eq 0 ]
+
+# Share of SLVT cells, at most 35%
+VT_STAGE ?= 6_final
+VT_LIMIT ?= 35
+vt-share:
+	$(PIN) $(OPENROAD) -no_splash -exit -python $(PROJECT)/flow/vt_share.py \
+		--database $(RESULTS)/$(VT_STAGE).odb --max-percent $(VT_LIMIT)
+
+# Utilization with the macros counted
+UTILIZATION_STAGE ?= 6_final
+UTILIZATION_LIMIT ?= 100
+utilization:
+	$(PIN) $(OPENROAD) -no_splash -exit -python $(PROJECT)/flow/utilization.py \
+		--database $(RESULTS)/$(UTILIZATION_STAGE).odb --max-percent $(UTILIZATION_LIMIT)
+
+# Hand-off views of the final layout, one session for each corner's
+# parasitics and timing model, then one for the netlist, abstract, GDS and
+# functional constraints, and one for the shift constraints
+VIEWS := $(BUILD)/views
+VIEW_SESSIONS := slow typical fast func shift
+VIEW_VARIABLES := WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS RCX_RULES
+views: gds
+	@mkdir -p $(VIEWS)
+	@$(ORFS) $(addprefix print-,$(VIEW_VARIABLES)) | sed 's/^\([A-Z_]*\): \(.*\)/export FBC_\1="\2"/' > $(VIEWS)/variables.sh
+	@for session in $(VIEW_SESSIONS); do \
+	  echo "views: $$session"; \
+	  source $(VIEWS)/variables.sh; \
+	  FBC_SESSION=$$session FBC_RESULTS=$(RESULTS) FBC_VIEWS=$(VIEWS) FBC_PROJECT=$(PROJECT) \
+	    $(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/views.tcl > $(VIEWS)/$$session.log 2>&1 \
+	    || { tail -n 20 $(VIEWS)/$$session.log; exit 1; }; \
+	  grep "^views:" $(VIEWS)/$$session.log; \
+	done
+
+SETTINGS := FBC_UTILIZATION FBC_ASPECT FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+check-floorplan:
+	@mkdir -p $(REPORTS)
+	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(REPORTS)/flow_settings.txt
+	FBC_RESULTS=$(RESULTS) FBC_SETTINGS=$(REPORTS)/flow_settings.txt \
+		$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/check_floorplan.tcl \
+		2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+check-withdrawn:
+	FBC_RESULTS=$(RESULTS) FBC_KIT=$(KIT) \
+	FBC_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	FBC_LIBS="$$($(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	$(OPENROAD) -no_splash -exit $(PROJECT)/flow/check_withdrawn.tcl
+
+# Constraints and taps of the placed design, as sign-off judges them before routing
+signoff-early:
+	signoff run $(PROJECT)/signoff/paulownia_fbc.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Four-state simulation of the RTL from unknown flops
+fourstate:
+	$(PIN) $(PROJECT)/tests/fourstate/run.sh --build $(BUILD)/checks/fourstate
+
+# Scan shift through every chain of a stitched database
+SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+scan-shift:
+	$(PIN) $(PYTHON) $(PROJECT)/tests/scan/scan_shift.py --database $(SCAN_DATABASE) \
+		--kit $(KIT) --build $(BUILD)/checks/scan
+
+# Layout picture for the README, from the latest database
+PICTURE_DATABASE ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb)))
+picture:
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen FBC_PICTURE_DATABASE=$(PICTURE_DATABASE) FBC_FLOW_DIR=$(PROJECT)/flow \
+		FBC_PICTURE_RESOLUTION=0.3 FBC_PICTURE=$(BUILD)/picture/layout.png \
+		$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/picture.tcl
+	pngquant 16 --speed 1 --force --output $(PROJECT)/doc/layout.png $(BUILD)/picture/layout.png
+
+# Everything that continuous integration runs
+ci:
+	$(PROJECT)/tests/ci.sh
+
+# Stage times from the flow's logs
+times:
+	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(LOGS)
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/paulownia_fbc/$(VARIANT) $(WORK)/logs/asap7/paulownia_fbc/$(VARIANT) \
+		$(WORK)/reports/asap7/paulownia_fbc/$(VARIANT) $(WORK)/objects/asap7/paulownia_fbc/$(VARIANT)
+
+clean: clean-flow
+	rm -rf $(KIT)

@@ -1,0 +1,159 @@
+# Clock insertion, skew and port registers
+
+proc fail {message} {
+  puts "clocks: FAIL: $message"
+  exit 1
+}
+
+# Parse the limits
+set insertion_limits {}
+set skew_limit ""
+set port_window ""
+set words $::env(FBC_CLOCK_LIMITS)
+while {[llength $words]} {
+  set words [lassign $words option value]
+  switch -- $option {
+    --insertion {
+      if {![regexp {^(\w+)=([0-9.]+)$} $value -> clock limit]} {
+        fail "cannot read --insertion $value"
+      }
+      dict set insertion_limits $clock $limit
+    }
+    --skew { set skew_limit $value }
+    --port-window { set port_window $value }
+    default { fail "unknown limit $option" }
+  }
+}
+if {![dict size $insertion_limits] || $skew_limit eq "" || $port_window eq ""} {
+  fail "limits must give --insertion for each clock, --skew and --port-window"
+}
+
+# Load the layout at both corners
+set database $::env(FBC_DATABASE)
+if {![file isfile $database]} {
+  fail "no database $database"
+}
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env(FBC_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $database
+if {[ord::get_db_block] eq "NULL"} {
+  fail "$database holds no design"
+}
+
+# Read the functional constraints with the tree built, from the project root
+set ::clock_tree_built 1
+cd $::env(FBC_PROJECT)
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Take extracted parasitics where there are some, else estimate them as the
+# flow did at that stage
+source $::env(FBC_KIT)/setRC.tcl
+set_wire_rc -clock -layer $::env(FBC_CLOCK_LAYER)
+set spef [expr {[info exists ::env(FBC_SPEF)] ? $::env(FBC_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    fail "no parasitics $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted ([file tail $spef])"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+puts "clocks: [file tail $database], $parasitics"
+
+# Collect the sinks and the registers on port paths
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+if {[catch {fbc_clock_sinks} sinks]} {
+  fail $sinks
+}
+set port_registers [fbc_port_registers]
+if {![dict size $port_registers]} {
+  fail "no register on a port path"
+}
+
+# Judge each clock at each corner
+set report [open $::env(FBC_REPORT) w]
+puts $report "clock  corner  sinks  insertion_ps  late_insertion_ps  skew_ps  mean_ps  worst_port_offset_ps  port_register"
+set failures {}
+foreach clock [dict keys $insertion_limits] {
+  foreach corner {slow fast} {
+    if {![dict exists $sinks "$clock $corner"]} {
+      fail "clock $clock reaches no register at $corner"
+    }
+    set entries [dict get $sinks "$clock $corner"]
+    set latencies {}
+    set late {}
+    set flops {}
+    foreach entry $entries {
+      lassign $entry pin kind middle worst
+      if {$kind eq "gate"} {
+        continue
+      }
+      lappend latencies $middle
+      lappend late $worst
+      if {$kind eq "flop"} {
+        lappend flops $middle
+      }
+    }
+    if {![llength $flops]} {
+      fail "clock $clock has no flop at $corner"
+    }
+    set insertion [tcl::mathfunc::max {*}$latencies]
+    set late_insertion [tcl::mathfunc::max {*}$late]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
+
+    # Port registers against the mean of the clock's flops
+    set worst_offset 0.0
+    set worst_register ""
+    foreach entry $entries {
+      lassign $entry pin kind middle
+      set name [get_full_name [$pin instance]]
+      if {$kind ne "flop" || ![dict exists $port_registers $name]} {
+        continue
+      }
+      set offset [expr {$middle - $mean}]
+      if {abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+        set worst_register $name
+      }
+      if {abs($offset) > $port_window} {
+        lappend failures [format "%s at %s: port register %s is %.1f ps from the mean" $clock $corner $name $offset]
+      }
+    }
+
+    puts $report [format "%-6s %-6s %6d %13.1f %18.1f %8.1f %8.1f %21.1f  %s" $clock $corner [llength $latencies] \
+      $insertion $late_insertion $skew $mean $worst_offset $worst_register]
+    puts [format "clocks: %s at %s: %d sinks, insertion %.1f ps (late %.1f), skew %.1f ps, mean %.1f ps, worst port register %+.1f ps" \
+      $clock $corner [llength $latencies] $insertion $late_insertion $skew $mean $worst_offset]
+    if {$corner eq "slow" && $insertion > [dict get $insertion_limits $clock]} {
+      lappend failures [format "%s: insertion %.1f ps is above %s ps" $clock $insertion [dict get $insertion_limits $clock]]
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s at %s: skew %.1f ps is above %s ps" $clock $corner $skew $skew_limit]
+    }
+  }
+}
+puts $report "port registers: [dict size $port_registers]"
+close $report
+
+# Give the verdict
+puts "clocks: [dict size $port_registers] port registers, window $port_window ps, skew limit $skew_limit ps"
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "clocks: $failure"
+  }
+  fail "[llength $failures] misses"
+}
+puts "clocks: pass"

@@ -1,0 +1,123 @@
+# Paulownia-FBC flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = paulownia_fbc
+export DESIGN_NICKNAME = paulownia_fbc
+export PLATFORM = asap7
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export VERILOG_FILES = $(RTL_FILES)
+export FBC_FLOW_DIR = $(FLOW_DIR)
+
+# Constraints, read from the project's root. The flow unsets SDC_FILE after
+# synthesis, so later stages find it under a name of their own.
+export FBC_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE = $(FBC_SDC_FILE)
+
+# Macros
+MACRO_NAMES = fakeregfile_64x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis maps at the slow corner, repair sees slow and fast
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Cells kept out. DFFHQx4 has no scan twin, so flops map to DFFHQN, which the
+# scan swap replaces with SDFH. The platform sets its own list after this
+# file, hence the override.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+# LVT comes first, so flops, clock buffers and the mapped logic are LVT. SLVT
+# is loaded for timing repair only and barred from the Yosys step, whichever
+# make call happens to run it.
+export ASAP7_USE_VT = LVT SLVT
+override export DONT_USE_CELLS = $(DONT_USE) $(if $(filter do-yosys,$(MAKECMDGOALS)),*_ASAP7_75t_SL)
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synthesis.tcl
+export SYNTH_HIER_SEPARATOR = /
+export POST_SYNTH_TCL = $(FLOW_DIR)/synthesis_check.tcl
+
+# Floorplan
+export FBC_UTILIZATION = 0.54
+export FBC_ASPECT = 1.6
+export FBC_MARGIN = 2.16
+export FBC_HALO = 2.0
+export FBC_CHANNEL = 20.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO = $(FBC_HALO) $(FBC_HALO)
+export MACRO_ROWS_HALO_X = $(FBC_HALO)
+export MACRO_ROWS_HALO_Y = $(FBC_HALO)
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/power_grid_check.tcl
+
+# Routing layers: signals on M1 to M7, supplies up to M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_placement_check.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# Scan
+export FBC_SCAN_CHAINS = 16
+
+# Clock tree
+# Clock wires are estimated and routed on M5 to M7, whose resistance is about
+# a third of the platform's clock-wire estimate, and the tree is built of
+# BUFx12-class buffers from the northwest root. The SRAM clock pins are taken
+# off before the tree is built and hung on its leaves after.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FBC_CLOCK_LAYER = M5
+export FBC_CLOCK_LAYERS = M5-M7
+export FBC_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L
+export FBC_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+
+# Timing repair after the tree runs in the post-tree script, once the
+# constraints are read again with the tree built. Port registers more than
+# FBC_PORT_WINDOW ps ahead of their clock's mean arrival get one FBC_DELAY_CELL
+# (about 35 ps at the slow corner) on their clock pin, which keeps them inside
+# the 25 ps that the port budgets allow. Hold is repaired at the fast corner
+# to FBC_HOLD_MARGIN ps: 6 ps for hold inside the block as a flat top times
+# it, and 4 ps for the leaf arrivals moving once the tree is routed. A margin
+# of 20 ps would have repaired three times as many endpoints, most of them
+# scan shift paths.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FBC_PORT_WINDOW = 20
+export FBC_DELAY_CELL = BUFx2_ASAP7_75t_L
+export FBC_HOLD_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
+export FBC_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# Detailed route, antennas and fill
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

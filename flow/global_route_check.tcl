@@ -1,0 +1,32 @@
+# Global route checks
+
+# Count the overflow, which must be none. The router stops on congestion, so
+# any here means that it was told to go on.
+set congestion $::global_route_congestion_report
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  set overflow [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+  close $handle
+}
+if {$overflow} {
+  utl::error FLW 980 "global route left $overflow congested places ($congestion)"
+}
+puts "global route: no overflow"
+
+# Report timing on global-route parasitics at both corners
+set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
+set summary [open $report w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    puts $summary [format "worst %s slack at %s: %.1f ps" $side $corner $slack]
+    puts [format "global route: worst %s slack at %s: %.1f ps" $side $corner $slack]
+  }
+}
+close $summary
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report

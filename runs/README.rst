@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are at the slow corner
+(SS) for setup and the fast corner (FF) for hold, in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 10 9 10 9 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Synthesis, four lanes (synthesis_lanes.rst)
+     - b184131
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,000 cells
+   * - Synthesis, three lanes (synthesis_lanes.rst)
+     - COMMIT
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,170 cells
+   * - Placement at 850 MHz, four lanes
+     - b184131
+     - detailed placement
+     - +126.0
+     - 0
+     - -13.1
+     -
+     -
+     - core 188.9 x 117.7
+   * - Placement at 850 MHz, three lanes (placement_850.rst)
+     - COMMIT
+     - detailed placement
+     - +127.7
+     - 0
+     - -8.9
+     -
+     -
+     - core 173.5 x 106.9
+
+The function checks are recorded in function_checks.rst.

@@ -1,0 +1,57 @@
+Function checks: bench, coverage, mutants and the DR-2 fault
+============================================================
+
+``signoff run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants``
+and ``--only faults`` on the RTL of commit COMMIT, three lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Bar
+     - Result
+   * - bench, 12 runs
+     - every run BENCH PASS
+     - 12 of 12, 0.73 s of simulation in all
+   * - lines covered
+     - 90%
+     - 100.0%
+   * - branches covered
+     - 90%
+     - 99.6%
+   * - mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 20 of 20
+   * - fault ``next_slot_late.patch``
+     - must fail the bench
+     - fails it
+
+The workload run printed ``FIGURE lanes 3`` and ``FIGURE tile_cycles
+32.000``, so ``lane_tile_cycles`` is 96 and ``gsample_per_s`` is 1.70.
+
+Two mutants survive, and neither can be caught by any test of the RTL:
+
+- ``fbc_ram_1r1w_64x64.v``: the clock inverted at a bank's write clock pin.
+  The bank then writes at the falling edge, half a cycle early, with the
+  same address and data from the lane's write register. A slot is read only
+  several cycles after its last word is written, so no read sees the
+  difference in a simulation without delays. Static timing would catch it
+  as a half-cycle path.
+- ``fbc_lane_slots.v``: one bit of the slot compare in the per-slot age
+  logic stuck at 0, so that slot 1 completing also clears slot 0's age. The
+  age only matters when an idle context takes a slot within two cycles of
+  its completion, and two slots of one lane complete at least 16 cycles
+  apart, since the wavelet writes a tile's 16 words in a row. The change is
+  therefore invisible whatever the inputs. The bench's ``sparse`` run, added
+  for this mutant, holds every tile that starts on an idle lane to exactly
+  3 x steps, and still does not reach it.
+
+The fault delays the next slot for a context that ends a tile by one turn,
+which is the lost switch cycle of design review finding DR-2. The workload
+run's exact cycle counts fail on it.
+
+Not run here: gate-level simulation, which needs the final netlist.

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Continuous integration checks
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one step and keep its verdict
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# Fail a signoff run whose verdict is not the one expected
+signoff_verdict() {
+  local expected=$1
+  shift
+  signoff "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF $expected"
+}
+
+# Compare freshly generated cases with the committed ones
+cases_current() {
+  rm -rf build/ci/cases
+  python3 model/make_cases.py build/ci/cases && diff -r tests/cases build/ci/cases
+}
+
+step model python3 model/test_model.py
+step cases cases_current
+step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,mutants --out build/signoff/ci
+step fourstate tests/fourstate/run.sh --build build/ci/fourstate
+step flow make flow
+step early signoff_verdict PARTIAL run signoff/paulownia_fbc.toml \
+  --early build/flow/results/asap7/paulownia_fbc/base/3_3_place_gp.odb --out build/signoff/ci_early
+
+echo "ci: failed: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
