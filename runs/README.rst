@@ -27,7 +27,7 @@ Each row is one run that decided something. Figures are at the slow corner
      -
      - 11,000 cells
    * - Synthesis, three lanes (synthesis_lanes.rst)
-     - COMMIT
+     - 1dc2a02
      - synthesis
      -
      -
@@ -45,7 +45,7 @@ Each row is one run that decided something. Figures are at the slow corner
      -
      - core 188.9 x 117.7
    * - Placement at 850 MHz, three lanes (placement_850.rst)
-     - COMMIT
+     - 1dc2a02
      - detailed placement
      - +127.7
      - 0

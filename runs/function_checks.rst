@@ -2,7 +2,7 @@ Function checks: bench, coverage, mutants and the DR-2 fault
 ============================================================
 
 ``signoff run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants``
-and ``--only faults`` on the RTL of commit COMMIT, three lanes.
+and ``--only faults`` on the RTL of commit 1dc2a02, three lanes.
 
 .. list-table::
    :header-rows: 1

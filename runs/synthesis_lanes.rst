@@ -7,8 +7,8 @@ The first synthesis at four lanes and a second at three decided ``LANES``.
 Both runs are ``make synth`` with Yosys 0.69 (LVT only, no full-adder cells,
 the main units kept as modules), read from ``build/flow/reports/.../
 synth_stat.txt``. The four-lane run used the RTL of commit ``b184131``, the
-three-lane run the same RTL with ``LANES`` = 3 at the top (the commit that
-adds this record). Counts are cells of the synthesized netlist, before the
+three-lane run the RTL of commit ``1dc2a02``, which differs only in
+``LANES`` = 3 at the top. Counts are cells of the synthesized netlist, before the
 scan swap, the tree and repair.
 
 .. list-table::

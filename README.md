@@ -24,17 +24,17 @@ routed, and sign-off has run only its function checks and its early check.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 850 MHz (1176 ps) | placed, ideal clocks: WNS +127.7 ps at SS in `func` | placement, `1f5a0b1` |
-| Hold at FF | >= 0 | -8.9 ps before the clock tree and hold repair | placement, `1f5a0b1` |
-| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes) | bench `workload`, `1f5a0b1` |
-| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.70 | bench `workload`, `1f5a0b1` |
-| Cells | about 50,000 | 53,031 after synthesis (49,117 without buffers) | synthesis, `1f5a0b1` |
-| Core | 1.6:1, 54% with macros | 173.5 x 106.9 um (1.62:1), 53.98% | floorplan, `1f5a0b1` |
-| SLVT share | at most 35% | 0% at placement | placement, `1f5a0b1` |
-| Scan | 16 chains | 16 chains of 689 to 690 flops, shift simulated | placement, `1f5a0b1` |
-| Bench | every tile equal to the model | 12 of 12 runs pass | sign-off bench, `1f5a0b1` |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage, four lanes, `b184131` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, four lanes, `b184131` |
+| Clock `clk` | 850 MHz (1176 ps) | placed, ideal clocks: WNS +127.7 ps at SS in `func` | placement, `1dc2a02` |
+| Hold at FF | >= 0 | -8.9 ps before the clock tree and hold repair | placement, `1dc2a02` |
+| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes) | bench `workload`, `1dc2a02` |
+| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.70 | bench `workload`, `1dc2a02` |
+| Cells | about 50,000 | 53,031 after synthesis (49,117 without buffers) | synthesis, `1dc2a02` |
+| Core | 1.6:1, 54% with macros | 173.5 x 106.9 um (1.62:1), 53.98% | floorplan, `1dc2a02` |
+| SLVT share | at most 35% | 0% at placement | placement, `1dc2a02` |
+| Scan | 16 chains | 16 chains of 689 to 690 flops, shift simulated | placement, `1dc2a02` |
+| Bench | every tile equal to the model | 12 of 12 runs pass | sign-off bench, `1dc2a02` |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage, `1dc2a02` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, `1dc2a02` |
 | Insertion delay, skew | 350 ps (`clk`), 420 ps (`ctl_clk`), 80 ps | not built yet | |
 | Static IR drop | 2% per rail | not run yet | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed yet | |
