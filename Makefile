@@ -27,8 +27,9 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
 .PHONY: all flow kit stage-check synth floorplan global-place place check-floorplan check-withdrawn \
-	cts grt route final gds layout views clock-report route-drc vt-share utilization layout-checks \
-	signoff-early fourstate scan-shift picture ci times clean-flow clean
+	cts grt route final gds layout views clock-report timing-report route-drc vt-share utilization \
+	layout-checks \
+	signoff-early fourstate scan-shift picture signoff ci times clean-flow clean
 
 all: flow
 
@@ -67,12 +68,11 @@ place: floorplan
 	$(ORFS) place
 	@$(STAGES) record place
 
-# Clock tree, with its timing repair. The clock report is printed here and
-# judged on the final layout.
+# Clock tree, with its timing repair. The post-tree script prints its own
+# clock figures; make clock-report CLOCK_STAGE=4_cts judges them.
 cts: place
 	$(ORFS) cts
 	@$(STAGES) record cts
-	-$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
 
 # Global route, which must end without overflow
 grt: cts
@@ -112,13 +112,37 @@ CLOCK_STAGE ?= 6_final
 CLOCK_LIMITS ?= --insertion clk=350 --insertion ctl_clk=420 --skew 80 --port-window 25
 clock-report:
 	@mkdir -p $(REPORTS)
-	cd $(PROJECT) && FBC_PROJECT=$(PROJECT) FBC_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb FBC_KIT=$(KIT) \
-	FBC_SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
-	FBC_FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
-	FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
-	FBC_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef) \
-	FBC_CLOCK_LIMITS="$(CLOCK_LIMITS)" FBC_REPORT=$(REPORTS)/$(CLOCK_STAGE)_clocks.rpt \
-	$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/clock_report.tcl
+	@for corner in slow fast; do \
+	  variable=$$([ $$corner = slow ] && echo SLOW_LIB_FILES || echo FAST_LIB_FILES); \
+	  FBC_PROJECT=$(PROJECT) FBC_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb FBC_KIT=$(KIT) FBC_CORNER=$$corner \
+	  FBC_LIBS="$$($(ORFS) print-$$variable | sed 's/^[A-Z_]*: //')" \
+	  FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
+	  FBC_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef) \
+	  FBC_CLOCK_LIMITS="$(CLOCK_LIMITS)" FBC_REPORT=$(REPORTS)/$(CLOCK_STAGE)_clocks_$$corner.rpt \
+	  $(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/clock_report.tcl > $(REPORTS)/$(CLOCK_STAGE)_clocks_$$corner.log 2>&1; \
+	  status=$$?; grep "^clocks:" $(REPORTS)/$(CLOCK_STAGE)_clocks_$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(REPORTS)/$(CLOCK_STAGE)_clocks_$$corner.log; exit 1; }; \
+	done
+
+# Setup and hold in each mode at each corner, one corner a session, from the
+# database of TIMING_STAGE (with its SPEF when there is one)
+TIMING_STAGE ?= 6_final
+timing-report:
+	@mkdir -p $(REPORTS)
+	@for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  variable=$$([ $$corner = slow ] && echo SLOW_LIB_FILES || echo FAST_LIB_FILES); \
+	  FBC_PROJECT=$(PROJECT) FBC_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb FBC_KIT=$(KIT) \
+	  FBC_CORNER=$$corner FBC_MODE=$$mode \
+	  FBC_LIBS="$$($(ORFS) print-$$variable | sed 's/^[A-Z_]*: //')" \
+	  FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
+	  FBC_SPEF=$(if $(filter 6_final,$(TIMING_STAGE)),$(RESULTS)/6_final.spef) \
+	  FBC_REPORT=$(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.rpt \
+	  $(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/timing_report.tcl \
+	    > $(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^timing:" $(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.log; \
+	done
 
 # Violations that the detailed router left
 route-drc:
@@ -194,6 +218,11 @@ picture:
 		FBC_PICTURE_RESOLUTION=0.3 FBC_PICTURE=$(BUILD)/picture/layout.png \
 		$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/picture.tcl
 	pngquant 16 --speed 1 --force --output $(PROJECT)/doc/layout.png $(BUILD)/picture/layout.png
+
+# Every stage to GDS, the project's own checks and the whole sign-off run,
+# whose verdict is the last line
+signoff:
+	$(PROJECT)/tests/signoff.sh
 
 # Everything that continuous integration runs
 ci:

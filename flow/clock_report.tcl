@@ -28,16 +28,16 @@ if {![dict size $insertion_limits] || $skew_limit eq "" || $port_window eq ""} {
   fail "limits must give --insertion for each clock, --skew and --port-window"
 }
 
-# Load the layout at both corners
+# Load the layout at one corner. With both corners in one session the
+# generated clock would take the slow corner's latency up to its divider at
+# the fast corner too.
+set corner $::env(FBC_CORNER)
 set database $::env(FBC_DATABASE)
 if {![file isfile $database]} {
   fail "no database $database"
 }
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env(FBC_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
+foreach library $::env(FBC_LIBS) {
+  read_liberty $library
 }
 read_db $database
 if {[ord::get_db_block] eq "NULL"} {
@@ -59,9 +59,7 @@ if {$spef ne ""} {
   if {![file isfile $spef]} {
     fail "no parasitics $spef"
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
@@ -70,7 +68,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-puts "clocks: [file tail $database], $parasitics"
+puts "clocks: [file tail $database] at the $corner corner, $parasitics"
 
 # Collect the sinks and the registers on port paths
 source [file join [file dirname [info script]] clock_arrivals.tcl]
@@ -82,71 +80,76 @@ if {![dict size $port_registers]} {
   fail "no register on a port path"
 }
 
-# Judge each clock at each corner
+# Judge each clock. The detail file, when asked for, lists each clock's mean
+# and every port register's offset from it.
+set detail [expr {[info exists ::env(FBC_DETAIL)] ? [open $::env(FBC_DETAIL) w] : ""}]
 set report [open $::env(FBC_REPORT) w]
 puts $report "clock  corner  sinks  insertion_ps  late_insertion_ps  skew_ps  mean_ps  worst_port_offset_ps  port_register"
 set failures {}
 foreach clock [dict keys $insertion_limits] {
-  foreach corner {slow fast} {
-    if {![dict exists $sinks "$clock $corner"]} {
-      fail "clock $clock reaches no register at $corner"
-    }
-    set entries [dict get $sinks "$clock $corner"]
-    set latencies {}
-    set late {}
-    set flops {}
-    foreach entry $entries {
-      lassign $entry pin kind middle worst
-      if {$kind eq "gate"} {
-        continue
-      }
+  set keys [dict keys $sinks "$clock *"]
+  if {[llength $keys] != 1} {
+    fail "clock $clock reaches no register, or has arrivals at more than one corner"
+  }
+  set entries [dict get $sinks [lindex $keys 0]]
+  set latencies {}
+  set late {}
+  foreach entry $entries {
+    lassign $entry pin kind middle worst
+    if {$kind ne "gate"} {
       lappend latencies $middle
       lappend late $worst
-      if {$kind eq "flop"} {
-        lappend flops $middle
-      }
     }
-    if {![llength $flops]} {
-      fail "clock $clock has no flop at $corner"
-    }
-    set insertion [tcl::mathfunc::max {*}$latencies]
-    set late_insertion [tcl::mathfunc::max {*}$late]
-    set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
-    set mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
+  }
+  if {[catch {fbc_flop_mean $entries} mean]} {
+    fail "clock $clock has no flop"
+  }
+  set insertion [tcl::mathfunc::max {*}$latencies]
+  set late_insertion [tcl::mathfunc::max {*}$late]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
 
-    # Port registers against the mean of the clock's flops
-    set worst_offset 0.0
-    set worst_register ""
-    foreach entry $entries {
-      lassign $entry pin kind middle
-      set name [get_full_name [$pin instance]]
-      if {$kind ne "flop" || ![dict exists $port_registers $name]} {
-        continue
-      }
-      set offset [expr {$middle - $mean}]
-      if {abs($offset) > abs($worst_offset)} {
-        set worst_offset $offset
-        set worst_register $name
-      }
-      if {abs($offset) > $port_window} {
-        lappend failures [format "%s at %s: port register %s is %.1f ps from the mean" $clock $corner $name $offset]
-      }
-    }
+  if {$detail ne ""} {
+    puts $detail [list mean $clock $mean]
+  }
 
-    puts $report [format "%-6s %-6s %6d %13.1f %18.1f %8.1f %8.1f %21.1f  %s" $clock $corner [llength $latencies] \
-      $insertion $late_insertion $skew $mean $worst_offset $worst_register]
-    puts [format "clocks: %s at %s: %d sinks, insertion %.1f ps (late %.1f), skew %.1f ps, mean %.1f ps, worst port register %+.1f ps" \
-      $clock $corner [llength $latencies] $insertion $late_insertion $skew $mean $worst_offset]
-    if {$corner eq "slow" && $insertion > [dict get $insertion_limits $clock]} {
-      lappend failures [format "%s: insertion %.1f ps is above %s ps" $clock $insertion [dict get $insertion_limits $clock]]
+  # Port registers against the mean of the clock's flops
+  set worst_offset 0.0
+  set worst_register ""
+  foreach entry $entries {
+    lassign $entry pin kind middle
+    set name [get_full_name [$pin instance]]
+    if {$kind ne "flop" || ![dict exists $port_registers $name]} {
+      continue
     }
-    if {$skew > $skew_limit} {
-      lappend failures [format "%s at %s: skew %.1f ps is above %s ps" $clock $corner $skew $skew_limit]
+    set offset [expr {$middle - $mean}]
+    if {$detail ne ""} {
+      puts $detail [list port $clock $name $offset]
     }
+    if {abs($offset) > abs($worst_offset)} {
+      set worst_offset $offset
+      set worst_register $name
+    }
+    if {abs($offset) > $port_window} {
+      lappend failures [format "%s: port register %s is %+.1f ps from the mean" $clock $name $offset]
+    }
+  }
+
+  puts $report [format "%-6s %-6s %6d %13.1f %18.1f %8.1f %8.1f %21.1f  %s" $clock $corner [llength $latencies] \
+    $insertion $late_insertion $skew $mean $worst_offset $worst_register]
+  puts [format "clocks: %s at %s: %d sinks, insertion %.1f ps (late %.1f), skew %.1f ps, mean %.1f ps, worst port register %+.1f ps" \
+    $clock $corner [llength $latencies] $insertion $late_insertion $skew $mean $worst_offset]
+  if {$corner eq "slow" && $insertion > [dict get $insertion_limits $clock]} {
+    lappend failures [format "%s: insertion %.1f ps is above %s ps" $clock $insertion [dict get $insertion_limits $clock]]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s: skew %.1f ps is above %s ps" $clock $skew $skew_limit]
   }
 }
 puts $report "port registers: [dict size $port_registers]"
 close $report
+if {$detail ne ""} {
+  close $detail
+}
 
 # Give the verdict
 puts "clocks: [dict size $port_registers] port registers, window $port_window ps, skew limit $skew_limit ps"
@@ -154,6 +157,6 @@ if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "clocks: $failure"
   }
-  fail "[llength $failures] misses"
+  fail "[llength $failures] misses at the $corner corner"
 }
-puts "clocks: pass"
+puts "clocks: pass at the $corner corner"

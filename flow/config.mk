@@ -84,17 +84,21 @@ export FBC_SCAN_CHAINS = 16
 
 # Clock tree
 # Clock wires are estimated and routed on M5 to M7, whose resistance is about
-# a third of the platform's clock-wire estimate, and the tree is built of
-# BUFx12-class buffers from the northwest root. The SRAM clock pins are taken
-# off before the tree is built and hung on its leaves after.
+# a third of the platform's clock-wire estimate. The tree is built of
+# BUFx12f and BUFx16f buffers in SLVT, which cut the insertion delay from
+# 346 to 301 ps against LVT for about 300 cells, from a root buffer at the
+# northwest clk pin. Leaf clusters of 20 registers within 30 um keep the
+# leaf wires short, and so the late port registers in the window. The SRAM
+# clock pins are taken off before the tree is built and given buffers of
+# their own after.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FBC_CLOCK_LAYER = M5
 export FBC_CLOCK_LAYERS = M5-M7
-export FBC_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L
-export FBC_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export FBC_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL
+export FBC_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_DIAMETER = 30
 
 # Timing repair after the tree runs in the post-tree script, once the
 # constraints are read again with the tree built. Port registers more than

@@ -9,5 +9,7 @@ foreach {layer adjustment} $::env(FBC_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair hold after global route to the margin used after the tree
+# Repair hold after global route to the margin used after the tree, with
+# the ctl_clk registers left out until the post-route script
 set ::env(HOLD_SLACK_MARGIN) $::env(FBC_HOLD_MARGIN)
+source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl

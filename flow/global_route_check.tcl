@@ -1,5 +1,10 @@
 # Global route checks
 
+# Take back the hold exclusion of the pre-route script, then repair hold
+# with each corner measured alone
+unset_path_exceptions -hold -to $::fbc_control_registers
+source $::env(FBC_FLOW_DIR)/hold_fix.tcl
+
 # Count the overflow, which must be none. The router stops on congestion, so
 # any here means that it was told to go on.
 set congestion $::global_route_congestion_report

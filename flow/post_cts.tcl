@@ -29,39 +29,52 @@ proc fbc_tree_leaves {net} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the leaf of its former net's tree whose driver
-# is nearest, so that the macro is clocked with the registers beside it
+# Clock each SRAM from a buffer of its own beside its pins, driven by the
+# net that drives the nearest leaf buffer of its former net's tree, so that
+# the macro is clocked with the registers beside it. Put on a leaf net, the
+# macro's pin load would make that leaf's registers late.
+set macros {}
 foreach entry $::fbc_macro_clocks {
   lassign $entry inst_name pin_name net_name
+  dict lappend macros $inst_name $pin_name
+  dict set roots $inst_name $net_name
+}
+set count 0
+dict for {inst_name pin_names} $macros {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set root [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set iterms {}
+  foreach pin_name $pin_names {
+    lappend iterms [$inst findITerm $pin_name]
   }
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e30
-  foreach leaf [lsort -unique [fbc_tree_leaves $root]] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  foreach leaf [lsort -unique [fbc_tree_leaves [$block findNet [dict get $roots $inst_name]]]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 972 "no leaf of $net_name for $inst_name/$pin_name"
+    utl::error FLW 972 "no leaf buffer found for $inst_name"
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
+  set name macro_clock_[incr count]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s clocked by %s beside %s, %.1f um from the pins" $inst_name $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -97,45 +110,50 @@ cd $directory
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Report the tree before repair
-proc fbc_report_clocks {label} {
-  set sinks [fbc_clock_sinks]
-  set ports [fbc_port_registers]
-  foreach key [lsort [dict keys $sinks]] {
-    lassign $key clock corner
-    set entries [dict get $sinks $key]
-    set mean [fbc_flop_mean $entries]
-    set latencies {}
-    set worst 0.0
-    foreach entry $entries {
-      lassign $entry pin kind middle
-      if {$kind eq "gate"} {
-        continue
-      }
-      lappend latencies $middle
-      if {$kind eq "flop" && [dict exists $ports [get_full_name [$pin instance]]]} {
-        if {abs($middle - $mean) > abs($worst)} {
-          set worst [expr {$middle - $mean}]
-        }
-      }
-    }
-    puts [format "clock tree %s: %s at %s: %d sinks, insertion %.1f ps, skew %.1f ps, mean %.1f ps, worst port register %+.1f ps" \
-      $label $clock $corner [llength $latencies] [tcl::mathfunc::max {*}$latencies] \
-      [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] $mean $worst]
+# Measure the tree in a session of the slow corner alone, as sign-off does.
+# With both corners loaded, arrivals behind the clock gates and on ctl_clk
+# come out up to 25 ps off. Gives a dict of each clock's mean and each port
+# register's offset from it.
+proc fbc_measure {label} {
+  set scratch $::env(RESULTS_DIR)/4_1_cts_measure
+  write_db $scratch.odb
+  set environment [list FBC_PROJECT=[file dirname [file dirname $::env(FBC_SDC_FILE)]] \
+    FBC_DATABASE=$scratch.odb FBC_KIT=$::env(PLATFORM_DIR) FBC_CORNER=slow \
+    FBC_LIBS=$::env(SLOW_LIB_FILES) FBC_CLOCK_LAYER=$::env(FBC_CLOCK_LAYER) \
+    "FBC_CLOCK_LIMITS=--insertion clk=350 --insertion ctl_clk=420 --skew 80 --port-window 25" \
+    FBC_REPORT=$scratch.rpt FBC_DETAIL=$scratch.txt]
+  file delete $scratch.txt
+  catch {exec env {*}$environment openroad -no_splash -exit $::env(FBC_FLOW_DIR)/clock_report.tcl \
+    > $scratch.log 2>@1}
+  if {![file exists $scratch.txt]} {
+    utl::error FLW 974 "the clock measurement failed, see $scratch.log"
   }
+  set handle [open $scratch.log]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^clocks: (clk|ctl_clk) at} $line]} {
+      puts "clock tree $label: [string range $line 8 end]"
+    }
+  }
+  close $handle
+  set result {}
+  set handle [open $scratch.txt]
+  foreach line [split [read $handle] \n] {
+    switch -- [lindex $line 0] {
+      mean { dict set result mean [lindex $line 1] [lindex $line 2] }
+      port { dict set result port [lindex $line 2] [list [lindex $line 1] [lindex $line 3]] }
+    }
+  }
+  close $handle
+  file delete $scratch.odb
+  return $result
 }
-fbc_report_clocks "as built"
-
-# Give a clock's mean flop arrival at the slow corner
-proc fbc_slow_mean {sinks clock} {
-  return [fbc_flop_mean [dict get $sinks "$clock slow"]]
-}
+set measured [fbc_measure "as built"]
 
 # Shorten the chain of delay buffers ahead of the divider's clock gate. The
 # tree builder's latency balancing finds no path from clk to the registers of
 # the generated ctl_clk, so it delays the gate by hundreds of ps. Buffers next
-# to the gate are removed until ctl_clk's mean arrival is no later than
-# clk's.
+# to the gate are removed until ctl_clk's mean arrival is that of clk, at
+# the chain's own delay per buffer.
 set gate [[lindex [get_property [get_clocks ctl_clk] sources] 0] instance]
 set gate_clock [[sta::sta_to_db_inst $gate] findITerm CLK]
 set chain {}
@@ -149,6 +167,7 @@ while {[llength [$net getITerms]] == 2} {
   set net [[$driver findITerm A] getNet]
 }
 proc fbc_slow_arrival {inst port} {
+  sta::worst_slack_cmd max
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin lib_pin_name] eq $port} {
       return [lindex [dict get [fbc_sink_arrivals $pin] "clk slow"] 0]
@@ -156,83 +175,52 @@ proc fbc_slow_arrival {inst port} {
   }
   error "no pin $port on [get_full_name $inst]"
 }
-proc fbc_remove_delay {gate_clock buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
+set excess [expr {[dict get $measured mean ctl_clk] - [dict get $measured mean clk]}]
+set upstream [expr {[llength $chain] ? [lindex $chain end] : [[$net getFirstOutput] getInst]}]
+set per_buffer [expr {([fbc_slow_arrival $gate CLK] - [fbc_slow_arrival [get_cells [$upstream getName]] A]) / max(1, [llength $chain])}]
+set steps [expr {max(0, round($excess / $per_buffer))}]
+set count 0
+set lifted 0
+for {set step 0} {$step < $steps} {incr step} {
+  set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set input [[$driver findITerm A] getNet]
   $gate_clock disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  if {[llength $chain] && $driver eq [lindex $chain 0]} {
+    # Remove the chain's buffer next to the gate
+    set chain [lrange $chain 1 end]
+    set output [[$driver findITerm Y] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    incr count
+  } else {
+    # Past the chain, move the gate up to the net above its driver
+    incr lifted
+  }
   $gate_clock connect $input
 }
-
-# Remove at once as many as the excess covers at the chain's own delay per
-# buffer, then one at a time
-set sinks [fbc_clock_sinks]
-set excess [expr {[fbc_slow_mean $sinks ctl_clk] - [fbc_slow_mean $sinks clk]}]
-set removed 0
-if {$excess > 0 && [llength $chain]} {
-  set first [get_cells [[lindex $chain end] getName]]
-  set per_buffer [expr {([fbc_slow_arrival $gate CLK] - [fbc_slow_arrival $first A]) / [llength $chain]}]
-  set count [expr {min([llength $chain], int($excess / $per_buffer))}]
-  foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
-    fbc_remove_delay $gate_clock $buffer
-  }
-  set chain [lrange $chain $count end]
-  set removed $count
-  estimate_parasitics -placement
-  set sinks [fbc_clock_sinks]
-}
-while {[llength $chain] && [fbc_slow_mean $sinks ctl_clk] > [fbc_slow_mean $sinks clk]} {
-  set chain [lassign $chain buffer]
-  fbc_remove_delay $gate_clock $buffer
-  incr removed
-  estimate_parasitics -placement
-  set sinks [fbc_clock_sinks]
-}
-puts [format "clock tree: %d delay buffers taken from ahead of the divider's gate, ctl_clk mean %.1f ps, clk mean %.1f ps" \
-  $removed [fbc_slow_mean $sinks ctl_clk] [fbc_slow_mean $sinks clk]]
-
-# Delay each port register that sits more than FBC_PORT_WINDOW ps ahead of
-# its clock's mean by one buffer on its clock pin, one leaf net at a time.
-# The tree builder balances all sinks alike and ignores latency set on pins.
-set window $::env(FBC_PORT_WINDOW)
-set ports [fbc_port_registers]
-set early {}
-foreach clock {clk ctl_clk} {
-  set entries [dict get $sinks "$clock slow"]
-  set mean [fbc_flop_mean $entries]
-  foreach entry $entries {
-    lassign $entry pin kind middle
-    if {$kind eq "flop" && $middle < $mean - $window &&
-        [dict exists $ports [get_full_name [$pin instance]]]} {
-      dict lappend early [$pin net] $pin
-    }
-  }
-}
-
-# Name each buffer, since insert_buffer crashes when it makes up a name
-set delays 0
-dict for {net pins} $early {
-  set name port_delay_[incr delays]
-  insert_buffer -buffer_cell $::env(FBC_DELAY_CELL) -net $net -load_pins $pins \
-    -buffer_name $name -net_name ${name}_net
-}
-puts "clock tree: delayed [llength [concat {*}[dict values $early]]] port registers on [dict size $early] leaf nets"
+puts [format "clock tree: ctl_clk %.1f ps after clk, %d delay buffers taken from ahead of the divider's gate, gate moved up %d levels" \
+  $excess $count $lifted]
 estimate_parasitics -placement
-fbc_report_clocks "with port registers balanced"
+set measured [fbc_measure "divider balanced"]
 
 # Repair setup at the slow corner and hold at the fast one. The hold margin
 # is derived in the flow settings.
 set ::env(HOLD_SLACK_MARGIN) $::env(FBC_HOLD_MARGIN)
 repair_timing_helper -setup
+source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl
 repair_timing_helper -hold
+unset_path_exceptions -hold -to $::fbc_control_registers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # Give the trunk nets, those that drive tree buffers or clock gates, double
 # width and spacing; leaf nets keep the default rule to spare the tracks
-# beside the registers
+# beside the registers. The rule goes on before the port registers are
+# measured, since the wider trunks arrive about 17 ps earlier.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set trunks 0
 foreach net [$block getNets] {
@@ -248,8 +236,46 @@ foreach net [$block getNets] {
 }
 puts "clock tree: double width and spacing on $trunks trunk nets"
 
-# Report the tree and the timing after repair
-fbc_report_clocks "after repair"
+estimate_parasitics -placement
+
+# Delay the port registers that are more than FBC_PORT_WINDOW ps ahead of
+# their clock's mean, once the repair's buffers are placed, by a buffer on
+# their clock pins, one leaf net at a time. The tree builder balances all
+# sinks alike and ignores latency set on pins. Late ones are only counted:
+# moving them up a level or onto a leaf buffer of their own made them later
+# still, and the tree's cluster diameter keeps them in the window.
+set measured [fbc_measure "after repair"]
+set window $::env(FBC_PORT_WINDOW)
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+set early {}
+set late {}
+dict for {name entry} [dict get $measured port] {
+  lassign $entry clock offset
+  set pin [dict get $clock_pins $name]
+  if {$offset < -$window} {
+    dict lappend early [$pin net] $pin
+  } elseif {$offset > $window} {
+    lappend late [get_full_name $pin]
+  }
+}
+
+# Name each buffer, since insert_buffer crashes when it makes up a name
+set delays 0
+dict for {net pins} $early {
+  set name port_delay_[incr delays]
+  insert_buffer -buffer_cell $::env(FBC_DELAY_CELL) -net $net -load_pins $pins \
+    -buffer_name $name -net_name ${name}_net
+}
+puts "clock tree: delayed [llength [concat {*}[dict values $early]]] early port registers on [dict size $early] leaf nets, [llength $late] are late"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the timing
+fbc_measure "with port registers balanced"
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
 set summary [open $report w]
 foreach corner {slow fast} {

@@ -1,0 +1,46 @@
+#!/bin/bash
+# Full build and sign-off
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_logs
+own_passed=0
+own_failed=0
+failures=()
+
+# Run one of the project's own checks and keep its verdict
+check() {
+  local name=$1
+  shift
+  echo "signoff: $name: $*"
+  if "$@" > "build/signoff_logs/$name.log" 2>&1; then
+    own_passed=$((own_passed + 1))
+    echo "signoff: $name passed"
+  else
+    own_failed=$((own_failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED; last lines of build/signoff_logs/$name.log:"
+    tail -n 15 "build/signoff_logs/$name.log"
+  fi
+}
+
+# Build every stage to GDS and the hand-off views
+echo "signoff: building the layout"
+if ! make layout views > build/signoff_logs/layout.log 2>&1; then
+  tail -n 30 build/signoff_logs/layout.log
+  echo "signoff: the layout did not build"
+  echo "SIGNOFF FAIL paulownia_fbc (not signed off): the layout did not build"
+  exit 1
+fi
+
+# The project's own checks
+final=build/flow/results/asap7/paulownia_fbc/base/6_final.odb
+check scan make scan-shift SCAN_DATABASE=$final
+check fourstate make fourstate
+check withdrawn make check-withdrawn
+check clocks make clock-report CLOCK_STAGE=6_final
+check vt_share make vt-share VT_STAGE=6_final
+check utilization make utilization UTILIZATION_STAGE=6_final
+echo "signoff: own checks: $own_passed passed, $own_failed failed (${failures[*]:-none})"
+
+# The sign-off command, whose verdict is the last line
+signoff run signoff/paulownia_fbc.toml
