@@ -109,8 +109,9 @@ test or run that covers it, or says that it is still open.
      - serious
      - 20 um channels, lane rows starting further west.
      - The floorplan check in CI holds the 20 um channels and keeps cells
-       out of the halos. Channel density and the global route congestion
-       map are still open.
+       out of the halos. Global route ended without overflow
+       (runs/clock_tree.rst). Channel density and displacement are still
+       open.
    * - DR-10
      - The 64x64 bank's Liberty puts about 1.3 pJ on each clock edge of
        both ports, about 4.6 mW a bank at 850 MHz, and sign-off adds the
@@ -128,4 +129,7 @@ test or run that covers it, or says that it is still open.
      - minor
      - The clock-tree script keeps port registers within 25 ps of the mean
        arrival.
-     - Sign-off's clocks check and the skew script after the tree. Open.
+     - The skew script after the tree puts the worst port register of
+       ``clk`` 21.4 ps from the mean arrival at the slow corner
+       (runs/clock_tree.rst). Sign-off's clocks check on the routed layout
+       is still open.

@@ -53,5 +53,23 @@ Each row is one run that decided something. Figures are at the slow corner
      -
      -
      - core 173.5 x 106.9
+   * - Clock tree and repair (clock_tree.rst)
+     - 3338519
+     - clock tree
+     - +100.2
+     - 0
+     - -78.4
+     -
+     -
+     - core 173.5 x 106.9
+   * - Global route and repair (clock_tree.rst)
+     - 3338519
+     - global route
+     - +51.9
+     - 0
+     - -69.7
+     - 0
+     -
+     - core 173.5 x 106.9
 
 The function checks are recorded in function_checks.rst.

@@ -19,8 +19,9 @@ across a 20 um channel, and the header SRAM at the east edge.
 ## Targets and results
 
 Figures come from the runs listed in [runs/](runs/README.rst), each naming
-its commit. Nothing here is signed off yet: the block has been placed but not
-routed, and sign-off has run only its function checks and its early check.
+its commit. Nothing here is signed off yet. The block has been placed and
+globally routed, and sign-off has run only its function checks, its early
+check and the DR-2 fault.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -35,7 +36,9 @@ routed, and sign-off has run only its function checks and its early check.
 | Bench | every tile equal to the model | 12 of 12 runs pass | sign-off bench, `1dc2a02` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage, `1dc2a02` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, `1dc2a02` |
-| Insertion delay, skew | 350 ps (`clk`), 420 ps (`ctl_clk`), 80 ps | not built yet | |
+| Insertion delay, skew | 350 ps (`clk`), 420 ps (`ctl_clk`), 80 ps | 283.6 ps, 258.5 ps, 41.4 ps at SS after the tree (placement parasitics) | clock tree, `3338519` |
+| Port registers against the mean arrival | 25 ps | 21.4 ps | clock tree, `3338519` |
+| Global route | no overflow | no overflow; setup +51.9 ps at SS, hold -69.7 ps at FF | global route, `3338519` |
 | Static IR drop | 2% per rail | not run yet | |
 | Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed yet | |
 
