@@ -80,6 +80,9 @@ fast corner's misses are mostly on scan paths between gated and ungated
 flops and on the 46 ``ctl_clk`` registers, which the flow's repair leaves
 out because with both corners loaded a generated clock takes the slow
 corner's latency up to its gate. Sign-off times one corner at a time, and
-what it still finds is listed in signoff/pending. The lasting fix for the reset path is in the RTL: sample the control
-reset in the divider from ``fbc_control``'s own ``ctl_clk`` register, which
-gives the path a whole ``clk`` period.
+its whole run has not been made on this layout yet.
+
+A fix of the reset path in the RTL is still to be chosen. Taking the reset from ``fbc_control``'s own ``ctl_clk`` register
+would give the path a whole ``clk`` period, but the four-state simulation
+could then not leave reset, because ``ctl_clk`` is unknown until the phase
+is loaded, and the phase waits for that register.
