@@ -71,5 +71,14 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      -
      - core 173.5 x 106.9
+   * - Detailed route, first pass only (detail_route_first.rst)
+     - 3338519
+     - detailed route, not finished
+     -
+     -
+     -
+     - 0
+     - 28,467 after the first pass
+     - core 173.5 x 106.9
 
 The function checks are recorded in function_checks.rst.
