@@ -6,7 +6,7 @@ clock gates, 5% derates, 10% on the typical-only SRAM views and 35 ps of
 setup uncertainty in, and clocks still ideal. ``make flow`` on 8 cores, RTL
 and flow of commit 1dc2a02, 13 minutes from the RTL to ``3_place.odb``.
 
-The design meets setup at the slow corner with margin. The issue's bar was
+The design meets setup at the slow corner with margin. The bar at this stage was
 a WNS no worse than -59 ps (5% of the period) in ``func``.
 
 .. list-table::
