@@ -34,8 +34,8 @@ The workload run printed ``FIGURE lanes 3`` and ``FIGURE tile_cycles
 32.000``. ``signoff run --only bench,size,goals`` on the synthesized netlist
 of the same commit then gave ``lane_tile_cycles=96`` and
 ``gsample_per_s=1.7``, both goals met, and 49,103 logic cells (53,024 with
-buffers and ties) against the 100,000 that the size check allows 1.5 times
-of.
+buffers and ties). The size check allows 1.5 times the 100,000 cells of the
+limits file.
 
 Two mutants survive, and neither can be caught by any test of the RTL:
 

@@ -27,9 +27,9 @@ check and the DR-2 fault.
 |---|---|---|---|
 | Clock `clk` | 850 MHz (1176 ps) | placed, ideal clocks: WNS +127.7 ps at SS in `func` | placement, `1dc2a02` |
 | Hold at FF | >= 0 | -8.9 ps before the clock tree and hold repair | placement, `1dc2a02` |
-| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes) | bench `workload`, `1dc2a02` |
-| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.70 | bench `workload`, `1dc2a02` |
-| Cells | about 50,000 | 53,031 after synthesis (49,117 without buffers) | synthesis, `1dc2a02` |
+| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals, `1dc2a02` |
+| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals, `1dc2a02` |
+| Cells | about 50,000 | 49,103 logic cells, 53,024 in all (sign-off's size check) | synthesis, `1dc2a02` |
 | Core | 1.6:1, 54% with macros | 173.5 x 106.9 um (1.62:1), 53.98% | floorplan, `1dc2a02` |
 | SLVT share | at most 35% | 0% at placement | placement, `1dc2a02` |
 | Scan | 16 chains | 16 chains of 689 to 690 flops, shift simulated | placement, `1dc2a02` |
