@@ -115,9 +115,14 @@ export FBC_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FBC_HOLD_MARGIN = 10
 
 # Global route
+# M2 carries the M1 pin escapes beside its own rails, and with one
+# adjustment of 0.25 on every layer it took half the demand while M5 to M7
+# stayed below 15%. The detailed router then left 28,000 violations after its
+# first pass, most of them on M2. The adjustments below move demand from M2
+# and M3 to M4 to M6.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
-export FBC_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export FBC_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
 # Detailed route, antennas and fill
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl

@@ -4,9 +4,9 @@
 # corners loaded the arrivals behind the clock gates and on ctl_clk come out
 # up to 25 ps off. Gives a dict of endpoint slack below the bound by side.
 proc fbc_corner_slacks {corner libraries bound} {
-  set scratch $::env(RESULTS_DIR)/hold_fix_$corner
+  set scratch $::env(RESULTS_DIR)/5_1_hold_fix_$corner
   set environment [list FBC_PROJECT=[file dirname [file dirname $::env(FBC_SDC_FILE)]] \
-    FBC_DATABASE=$::env(RESULTS_DIR)/hold_fix.odb FBC_KIT=$::env(PLATFORM_DIR) FBC_CORNER=$corner \
+    FBC_DATABASE=$::env(RESULTS_DIR)/5_1_hold_fix.odb FBC_KIT=$::env(PLATFORM_DIR) FBC_CORNER=$corner \
     FBC_MODE=flow FBC_LIBS=$libraries FBC_CLOCK_LAYER=$::env(FBC_CLOCK_LAYER) \
     FBC_REPORT=$scratch.rpt FBC_DETAIL=$scratch.txt FBC_DETAIL_BELOW=$bound]
   file delete $scratch.txt
@@ -26,10 +26,10 @@ proc fbc_corner_slacks {corner libraries bound} {
   return $slacks
 }
 proc fbc_hold_measure {} {
-  write_db $::env(RESULTS_DIR)/hold_fix.odb
+  write_db $::env(RESULTS_DIR)/5_1_hold_fix.odb
   set fast [fbc_corner_slacks fast $::env(FAST_LIB_FILES) $::env(FBC_HOLD_MARGIN)]
   set slow [fbc_corner_slacks slow $::env(SLOW_LIB_FILES) 200]
-  file delete $::env(RESULTS_DIR)/hold_fix.odb
+  file delete $::env(RESULTS_DIR)/5_1_hold_fix.odb
   return [list [expr {[dict exists $fast min] ? [dict get $fast min] : {}}] \
     [expr {[dict exists $slow max] ? [dict get $slow max] : {}}]]
 }

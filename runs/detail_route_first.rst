@@ -81,5 +81,21 @@ up, then a look at the congestion map; the M5 macro-grid pitch over the
 banks against the bank pin channel; and the clock trunks' layer range. The
 run is judged at global route before detailed routing starts again.
 
-Not run: detailed route to the end, antenna repair, fill, GDS, and the whole
-sign-off run.
+A second global route, with adjustments of 0.6 on M2, 0.4 on M3, 0.25 on
+M4 and 0.15 on M5 to M7 (``flow/config.mk``, this commit), again ended
+without overflow, with 444,094 um of wire. Its usage by layer::
+
+    M2    120624 of 204963    58.85%
+    M3    182636 of 467048    39.10%
+    M4    181533 of 467400    38.84%
+    M5     43309 of 526443     8.23%
+    M6     67239 of 356563    18.86%
+    M7       142 of 416440     0.03%
+
+M7 stays empty whatever its adjustment, so the adjustments alone do not
+explain the crowding of the lower layers. Why global route leaves M7 unused
+(its pitch and via cost, or a layer range on signal nets) is the next thing
+to read, before another detailed route.
+
+Not run: detailed route of the second global route, antenna repair, fill,
+GDS, and the whole sign-off run.
