@@ -82,7 +82,7 @@ banks against the bank pin channel; and the clock trunks' layer range. The
 run is judged at global route before detailed routing starts again.
 
 A second global route, with adjustments of 0.6 on M2, 0.4 on M3, 0.25 on
-M4 and 0.15 on M5 to M7 (``flow/config.mk``, this commit), again ended
+M4 and 0.15 on M5 to M7 (``flow/config.mk`` of commit ddd6ace), again ended
 without overflow, with 444,094 um of wire. Its usage by layer::
 
     M2    120624 of 204963    58.85%
