@@ -54,13 +54,12 @@ test or run that covers it, or says that it is still open.
        at the core rate during a core-only reset, and left unreset it is
        unknown in four-state simulation.
      - serious
-     - The phase is loaded only while both resets are asserted together,
-       the gate is held open then, and ``ctl_phase`` is registered from
-       the phase.
+     - The phase toggles freely and is loaded with 0 only in the cycle
+       after a core reset ends, and ``ctl_phase`` is registered from the
+       same value (see DR-12).
      - Bench run ``core_reset`` (AXI4-Lite accesses during and right after
        a core-only reset) passes. The four-state Icarus simulation
-       (``make fourstate``) passes and fails when the phase load is
-       removed or taken from the core reset alone.
+       (``make fourstate``) passes, and fails when the restart is removed.
    * - DR-5
      - An idle lane's clock gate is closed while ``rst_n`` is held, so its
        valid bits and pointers keep random values and the lane later codes
@@ -133,3 +132,55 @@ test or run that covers it, or says that it is still open.
        ``clk`` 21.4 ps from the mean arrival at the slow corner
        (runs/clock_tree.rst). Sign-off's clocks check on the routed layout
        is still open.
+   * - DR-12
+     - Both resets low at power-on. If the divider's phase is held during
+       the joint reset with the gate closed, ``ctl_clk`` never samples the
+       control reset. With the gate open, ``ctl_clk`` runs at 850 MHz and
+       the edge that samples the reset's end can be followed by another
+       1.18 ns later, on paths timed for 2.35 ns.
+     - serious
+     - The phase is never held. It toggles through every reset and
+       restarts in the cycle after ``rst_n`` ends, which can only lengthen
+       one ``ctl_clk`` period. ``s_axil_aresetn`` stays low 8 ``clk``
+       cycles after ``rst_n`` when both are asserted, so four-state
+       simulation resets the control registers from a known phase. The
+       divider no longer samples ``s_axil_aresetn`` on ``clk``.
+     - Bench check, in every run, that ``ctl_phase`` is never high in two
+       cycles in a row and alternates through resets, and a joint reset in
+       mid-traffic in run ``core_reset``. The four-state simulation checks
+       ``ctl_clk`` edges inside the block.
+   * - DR-13
+     - The header window is sized for tiles in flight, but its index needs
+       a bound on the spread of tile numbers. One lane holds a busy tile
+       while a slow payload sink lets the other lanes finish 64 newer
+       tiles, and the newest overwrites the busy tile's window entry.
+     - serious
+     - The assembler issues no number, skipped numbers included, that is
+       64 or more ahead of the oldest unretired one. The RTL already held
+       the input by number.
+     - Run ``random2``: payload sink at one beat in 12 cycles, busy
+       single-tile frames on one lane between flat ones, headers compared
+       with the model. It fails on RTL copies with a weakened window check.
+   * - DR-14
+     - A malformed frame-start tile is dropped, so the frame's new budget
+       is not latched and numbering is not aligned. A malformed frame-end
+       tile loses its frame end, and two frames' headers share one packet.
+     - serious
+     - A counted malformed tile takes a number with the usual alignment,
+       a zero header and its first beat's frame end flag. Its first beat
+       latches the budget as for any frame-start tile.
+     - Run ``malformed``: frame-start tile with an early TLAST after a
+       budget write, frame-end tile with a changed TUSER, one-beat tiles
+       back to back, all compared with the model.
+   * - DR-15
+     - ``s_axil_aresetn`` falls alone. The ready outputs are registers
+       cleared one edge after the reset is sampled, so a write presented
+       then completes into logic that is in reset and gets no response.
+     - serious
+     - The ready and response registers are cleared at the edge that
+       samples the reset, and the five ready and valid outputs are also
+       held low by ``s_axil_aresetn`` itself, so no handshake completes at
+       any edge at which it is low.
+     - Run ``ctl_reset``: a write and a read presented across the edges
+       that sample the reset, outputs checked low at each ``ctl_clk``
+       edge, ``BUDGET`` read back as 64.

@@ -49,6 +49,21 @@ Since ``ctl_clk`` is derived from ``clk``, every path between the two clocks
 is timed as an ordinary single-cycle path. There is no clock-domain crossing
 and no false path in the block.
 
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` must stay low for at
+least 4 ``clk`` cycles, and ``s_axil_aresetn`` asserted alone for at least 2
+``ctl_clk`` cycles. The divider runs through every reset, and its phase
+restarts in the cycle after ``rst_n`` ends, so it is known only from then
+on. Whenever you assert both resets together, as at power-on, keep
+``s_axil_aresetn`` low for at least 8 ``clk`` cycles (4 ``ctl_clk``
+periods) after you release ``rst_n``, so that the control registers take
+their reset from a ``ctl_clk`` of known phase. The AXI4-Lite ready and
+response valid outputs follow ``s_axil_aresetn`` low at once, so your
+interconnect sees no handshake from the block while its control reset is
+asserted.
+
 Constraints
 -----------
 
@@ -122,7 +137,10 @@ arrival. Minimum delays are 0 ps throughout, so every port keeps a hold check.
 
 The AXI4-Lite master runs on ``clk`` and uses ``ctl_phase`` to place its
 transfers, so its budget is taken against ``ctl_clk``, which is the clock
-that the block samples and launches with.
+that the block samples and launches with. The five AXI4-Lite ready and
+response valid outputs are ANDed with ``s_axil_aresetn`` inside the block.
+That input-to-output path gets both 940 ps budgets and leaves
+2353 - 940 - 940 - 35 = 438 ps inside the block.
 
 Driving cell and load
 ---------------------

@@ -9,7 +9,10 @@ Ports
 -----
 
 Every stream output and every AXI4-Lite output is driven straight from a
-register. Streams follow AXI4-Stream and the control port follows
+register, except that the AXI4-Lite ready and response valid outputs
+(``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+``s_axil_arready``, ``s_axil_rvalid``) are their registers ANDed with
+``s_axil_aresetn``. Streams follow AXI4-Stream and the control port follows
 AXI4-Lite, both sampled on the rising edge of their clock.
 
 .. list-table::
@@ -112,7 +115,9 @@ AXI4-Lite, both sampled on the rising edge of their clock.
      - 1
      - ``ctl_clk``
      - Control reset, synchronous, active low, at least 2 ``ctl_clk``
-       cycles
+       cycles, and at least 8 ``clk`` cycles after ``rst_n`` ends when both
+       were asserted together (see the reset rows under Requests that
+       meet)
    * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr``
      - in, out, in
      - 1, 1, 8
@@ -241,12 +246,14 @@ with SLVERR. A write to a read-only register is refused with SLVERR.
      - ``DROPPED``
      - RO
      - 0
-     - Malformed tiles dropped since the core reset, wrapping
+     - Malformed tiles dropped and counted since the core reset, wrapping.
+       Each of them also takes a tile number and a zero header
    * - 0x14
      - ``TILES``
      - RO
      - 0
-     - Tiles coded since the core reset, wrapping
+     - Tiles coded since the core reset, wrapping. Dropped tiles are not
+       counted
 
 ``DROPPED``, ``TILES`` and ``STATUS`` are kept in the core domain and are
 reset by ``rst_n``. ``BUDGET`` is reset by ``s_axil_aresetn``.
@@ -302,13 +309,28 @@ Requests that meet
        complete no transfer until ``rst_n`` has been sampled high. Tiles in flight are lost. AXI4-Lite goes on and reads the
        core counters as 0. ``ctl_clk`` keeps running.
    * - ``s_axil_aresetn`` asserted alone
-     - AXI4-Lite completes no transfer after the ``ctl_clk`` edge that
-       first samples it low, up to and including the edge after the one
-       that samples it high. ``BUDGET``
-       returns to 64. Tiles in flight and the streams are not affected.
+     - The AXI4-Lite ready and response valid outputs are low while the
+       port is low, so no transfer completes at a ``ctl_clk`` edge at which
+       it is low, the edge that first samples it low included. No transfer
+       completes either up to and including the edge after the one that
+       samples it high. ``BUDGET`` returns to 64. Tiles in flight and the
+       streams are not affected. ``ctl_clk`` keeps running.
    * - Both resets asserted together
-     - As both rows above. The divider's phase is set, and ``ctl_clk``
-       runs at the ``clk`` rate until either reset ends, then at half
-       of it from a known phase. ``ctl_phase`` is low during the reset.
+     - As both rows above. ``ctl_clk`` keeps running at half the ``clk``
+       rate, and ``ctl_phase`` goes on marking its edges. The AXI4-Lite
+       ready and response valid outputs are low from the port. In the
+       cycle after ``rst_n`` is sampled high the divider's phase restarts,
+       which can lengthen one ``ctl_clk`` period to three ``clk`` periods.
+       Two rising edges of ``ctl_clk`` are never less than two ``clk``
+       periods apart. ``s_axil_aresetn`` must stay low for at least 8
+       ``clk`` cycles (4 ``ctl_clk`` periods) after ``rst_n`` is released,
+       so that the control registers take their reset from a ``ctl_clk``
+       of known phase, in four-state simulation too.
+   * - A malformed tile and the header window
+     - The dropped tile takes the next number like a well-formed tile and
+       writes a header of 0 with the frame end flag of its first beat. No
+       number, skipped numbers included, is ever 64 or more ahead of the
+       oldest header not yet retired, however fast malformed tiles
+       arrive.
    * - An access in the first cycle after a reset ends
      - Served as in normal operation.

@@ -37,7 +37,8 @@ and one byte on the header stream (``m_hdr_``).
    * - ``fbc_tile_assembler``
      - Collects a tile's eight beats, checks that they form one tile, gives
        it a tile number and its frame's budget, and hands it to the wavelet.
-       A malformed tile is dropped and counted.
+       A malformed tile is dropped and counted, and keeps its number and
+       frame flags as a zero-length header.
    * - ``fbc_wavelet``
      - Two-level 5/3 lifting, packs the 64 coefficients into 16 quad words
        with each quad's top plane, and writes them into a free slot of the
@@ -266,35 +267,53 @@ the beat index, and the cycle count on the last beat (interface document).
 Tile numbers
 ~~~~~~~~~~~~
 
-The assembler gives each well-formed tile the next number of a 16-bit
-counter, which wraps. The counter is 0 after a core reset. When a tile that
-starts a frame is numbered, the counter first moves up to the next multiple
-of 8 (it stays if it is one already), and after a tile that ends a frame is
-numbered, it moves up in the same way. A frame's headers therefore begin a
-new header word even when the frame's first tile was dropped, and the
-numbers skipped are retired without a header. The
-number tells apart two tiles with one position in consecutive frames.
+The assembler gives each tile the next number of a 16-bit counter, which
+wraps. Well-formed tiles and the dropped tiles that are counted in
+``DROPPED`` are numbered alike, and the flags of a tile are those of its
+first beat. The counter is 0 after a core reset. When a tile whose first
+beat has the frame start flag is numbered, the counter first moves up to the
+next multiple of 8 (it stays if it is one already). After a tile whose first
+beat has the frame end flag is numbered, the next numbered tile is aligned in
+the same way. The numbers skipped by an alignment are retired as zero bytes.
+A frame's headers therefore begin a new header word even when the frame's
+first tile was dropped. The number tells apart two tiles with one position
+in consecutive frames.
+
+A well-formed tile takes its number with its eighth beat, and a dropped
+tile with the beat that makes it malformed. Beats that
+are dropped without counting after a core reset, and the beats discarded up
+to the next TLAST after a tile has lost its alignment, take no number.
 
 Header stream
 ~~~~~~~~~~~~~
 
 Headers leave in tile-number order, eight to a 64-bit word: the header of
 tile n is byte (n mod 8) of the word for n / 8, in bits
-[8(n mod 8)+7 : 8(n mod 8)]. A skipped number is a zero byte. A word leaves
-when all eight of its numbers are retired, or as soon as it holds the header
-of a tile with the frame end flag. Its remaining bytes are then zero, and the
-word carries TLAST. If a frame's last tile never arrives (it was dropped),
-its last word is completed by the numbers that the next frame start skips,
-and carries no TLAST.
+[8(n mod 8)+7 : 8(n mod 8)]. A skipped number is a zero byte, and a dropped
+tile has a header of 0 and no payload packet, so a receiver cannot tell the
+two apart. A word leaves when all eight of its numbers are retired, or as
+soon as it holds the header of a tile with the frame end flag, dropped or
+not. Its remaining bytes are then zero, and the word carries TLAST. If no
+tile with the frame end flag is numbered in a frame (its beats were
+discarded after an earlier tile lost its alignment), the frame's last word
+is completed by the numbers that the next frame start skips, and carries no
+TLAST.
 
 A window of 64 headers, indexed by the tile number modulo 64, absorbs the
-out-of-order completion of at most LANES x 8 + 2 tiles in flight. Complete
-words go into the 256x64 SRAM, which holds 2,048 headers (one 8K row of
-luma and chroma tiles) and acts as a queue. The pixel stream is held off
-while the window has no room for the next number and the 7 that a frame
-start can skip. When the header stream is held off long enough for the SRAM
-queue to fill, headers stop retiring, the window fills, and the pixel stream
-stops.
+out-of-order completion of at most LANES x 8 + 2 tiles in flight. The oldest
+number not yet retired is the window base. The assembler never issues a
+number that is 64 or more ahead of the window base, counting the numbers
+that an alignment skips. This holds for every pattern of input beats,
+malformed tiles included, and whatever the payload and header streams do.
+To keep it, a beat that can take a number waits while the window has no
+room for the next number and the 7 that an alignment can skip, and in the
+cycle after a number is taken, while that check is formed again. The pixel
+stream is held off while the window has no room.
+
+Complete words go into the 256x64 SRAM, which holds 2,048 headers (one 8K
+row of luma and chroma tiles) and acts as a queue. When the header stream is
+held off long enough for the SRAM queue to fill, headers stop retiring, the
+window fills, and the pixel stream stops.
 
 Budget
 ~~~~~~
@@ -317,8 +336,13 @@ beat only. The assembler checks each beat as it arrives:
 - No TLAST on beat 8, or TUSER different from beat 1's: the tile is
   counted, and beats are dropped up to and including the next TLAST.
 
-Each dropped tile adds 1 to the ``DROPPED`` counter. A dropped tile gets no
-number, so it leaves no gap in the header stream.
+Each dropped tile adds 1 to the ``DROPPED`` counter and takes a tile number
+at the beat that makes it malformed. A tile with TLAST on its first beat is a
+one-beat dropped tile. The dropped tile's TUSER and flags are those of its
+first beat. Its frame start flag aligns its number and latches the frame's
+budget, and its frame end flag closes its header word with TLAST and aligns
+the next number, exactly as for a well-formed tile. Its header is 0, and it
+has no payload packet. ``TILES`` counts coded tiles only.
 
 After a core reset the assembler drops beats, without counting them, until
 it sees a beat whose TUSER has the frame start flag. That beat is taken as
@@ -358,18 +382,31 @@ with edges 1, 2 and 5 of ``clk``. It is synchronous to ``clk``, so no path
 in the block crosses between unrelated clocks, and paths between the two
 clocks are timed by the ordinary setup and hold checks.
 
-The divider's phase register toggles on every ``clk`` edge. It is loaded
-with 0 only while both resets are asserted together, as at power-on, so a
-reset of either domain alone neither stops ``ctl_clk`` nor runs it at the
-``clk`` rate. While both resets are asserted, the divider's gate is held
-open and ``ctl_clk`` runs at the ``clk`` rate, so that the control registers
-take their reset values even though the phase is not yet toggling. Only
-constant reset values move through the control logic then, so the faster
-clock needs no timing of its own. The output ``ctl_phase`` is registered from the phase and is
-high in the ``clk`` cycle that ends with a rising edge of ``ctl_clk``. An
-AXI4-Lite master in the ``clk`` domain uses it to place its transfers. In
-scan mode (``test_mode`` high) the divider's gate is held open, so every
-flop shifts on ``clk``.
+The divider's phase register toggles on every ``clk`` edge and opens the
+gate in every other cycle, from power-on and through every reset, so
+``ctl_clk`` keeps running at half the ``clk`` rate while either reset or
+both are asserted. The divider takes only ``rst_n``: in the cycle after it
+samples the end of a core reset, the phase is loaded with 0. That load
+lengthens at most one ``ctl_clk`` period to three ``clk`` periods and never
+shortens one. Outside scan mode, two rising edges of ``ctl_clk`` are
+therefore never closer than two ``clk`` periods, during resets too, which
+is the spacing that the control paths are timed for.
+
+The phase has no reset of its own, because a reset that holds it would stop
+``ctl_clk`` or run it at the ``clk`` rate. In four-state simulation it is
+unknown from power-on until the first core reset ends, and so are
+``ctl_clk`` and the control registers. ``s_axil_aresetn`` must therefore
+stay low for a few ``ctl_clk`` cycles after ``rst_n`` is released whenever
+both are asserted together (the interface document gives the minimum). The
+AXI4-Lite ready and response valid outputs are held low from
+``s_axil_aresetn`` itself, so they are defined while it is low.
+
+The output ``ctl_phase`` is registered from the same next-phase value as the
+phase, so it is high in the ``clk`` cycle that ends with a rising edge of
+``ctl_clk``. An AXI4-Lite master
+in the ``clk`` domain uses it to place its transfers. In scan mode
+(``test_mode`` high) the divider's gate is held open, so every flop shifts
+on ``clk``.
 
 The lanes and the wavelet have their own clock gates (``fbc_clock_gate``
 around the kit's ICG cell). A gate is open while its unit has work, while
@@ -381,7 +418,7 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each is sampled by a
-register before use.
+register before it resets any state.
 
 .. list-table::
    :header-rows: 1
@@ -399,10 +436,12 @@ register before use.
        and AXI4-Lite accesses go on, reading the core counters as 0.
    * - ``s_axil_aresetn``
      - The control domain: the registers return to their defaults
-       (``BUDGET`` to 64), and the AXI4-Lite ready and valid outputs are held
-       low. Coding goes on with the budgets that the tiles already carry, and
-       a frame that starts while the control reset is asserted gets the
-       default budget.
+       (``BUDGET`` to 64). The AXI4-Lite ready and response valid outputs
+       are their registers ANDed with ``s_axil_aresetn``, so they are low
+       for as long as the port is low, and the registers are also cleared at
+       the ``ctl_clk`` edge that samples it. Coding goes on with the budgets
+       that the tiles already carry, and a frame that starts while the
+       control reset is asserted gets the default budget.
 
 Only control state is reset. Datapath registers are not, so the block must
 work from any start value of them, and gate-level simulation from random
@@ -455,6 +494,14 @@ master names and port prefixes:
    * - ``clk``, ``rst_n``
      - northwest corner
 
+The RTL is frozen, and with it the outline. The first synthesis of the
+frozen RTL (52,963 cells) gives a core of 173.718 x 106.920 um (1.62:1) at
+54.0% utilization with the macros, inside a die of 178.038 x 111.240 um with
+a 2.16 um margin. The floorplan script keeps computing the size from the
+netlist, so a later RTL change must come with a reason from a report, a
+review or a failing test, and the outline it gives must be checked against
+these figures.
+
 Every macro has a keep-out halo. Signals route on M1 to M7. The power grid
 has rails on M1 and M2, straps on M5 and M6 with a macro grid over the
 banks, and a mesh on M8 and M9 that carries the block's supply pins.
@@ -497,7 +544,11 @@ hold also at the fast corner.
      - 2353 - 940 - 35 = 1378 ps each way
 
 Every output is driven straight from a register, and every input reaches a
-register through little logic. The decision chain is about 900 ps in LVT
+register through little logic. The exceptions are the five AXI4-Lite ready
+and response valid outputs, which pass through one AND gate with
+``s_axil_aresetn``. That path from input to output is timed against
+``ctl_clk`` with the 940 ps budgets on both sides, which leaves
+2353 - 940 - 940 - 35 = 438 ps inside the block. The decision chain is about 900 ps in LVT
 cells, so the block is mapped to LVT first with no full-adder cells, and
 SLVT cells come only from timing repair, at most 35% of all cells. Timing
 that rests on the banks' typical-only views is an estimate.

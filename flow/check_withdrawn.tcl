@@ -83,6 +83,16 @@ foreach path [files_below $results] {
 }
 puts "build outputs: $checked files read"
 
+# Require the GDS once the final database exists. Its structure names are
+# plain text, so the search above has read them.
+if {[file exists $results/6_final.odb]} {
+  if {![file exists $results/6_final.gds]} {
+    fail "6_final.odb exists but 6_final.gds does not"
+  } else {
+    puts "gds: 6_final.gds read, [file size $results/6_final.gds] bytes"
+  }
+}
+
 # Latest database: no library master and no instance of the shape
 set databases [lsort [glob -nocomplain -directory $results {[0-9]_*.odb}]]
 if {[llength $databases]} {

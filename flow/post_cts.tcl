@@ -218,10 +218,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Give the trunk nets, those that drive tree buffers or clock gates, double
-# width and spacing; leaf nets keep the default rule to spare the tracks
-# beside the registers. The rule goes on before the port registers are
-# measured, since the wider trunks arrive about 17 ps earlier.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# spacing; leaf nets keep the default rule to spare the tracks beside the
+# registers. The width stays at the minimum because M4 to M7 allow only the
+# widths of their LEF58_WIDTHTABLE, in which double width is missing: the
+# router marked such wires as rect-only and width violations by thousands.
+create_ndr -name clock_trunk -spacing {*2}
 set trunks 0
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
@@ -234,7 +235,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "clock tree: double width and spacing on $trunks trunk nets"
+puts "clock tree: double spacing on $trunks trunk nets"
 
 estimate_parasitics -placement
 

@@ -384,11 +384,19 @@ class HeaderWord:
 
 
 @dataclass
+class Drop:
+    segment: int
+    number: int
+    user: int
+
+
+@dataclass
 class Block:
     budget_register: int = BUDGET_DEFAULT
     segment: int = 0
     tiles: list = field(default_factory=list)
     words: list = field(default_factory=list)
+    drops: list = field(default_factory=list)
 
     def __post_init__(self):
         self._clear_core()
@@ -403,7 +411,7 @@ class Block:
         self.retire_number = 0
         self.word_headers = [0] * 8
         self.first_uncertain_tile = len(self.tiles)
-        self.first_segment_word = len(self.words)
+        self.first_uncertain_word = len(self.words)
 
     # Control port
 
@@ -416,18 +424,19 @@ class Block:
     def control_reset(self):
         self.budget_register = BUDGET_DEFAULT
 
+    def joint_reset(self):
+        self.control_reset()
+        self.core_reset()
+
     # Resets and drains
 
     def core_reset(self):
-        # Mark what was in flight since the last drain
-        lost = self.tiles[self.first_uncertain_tile:]
-        for tile in lost:
+        # Mark what was in flight since the last drain. A word that holds only
+        # dropped tiles and skipped numbers can be in flight too.
+        for tile in self.tiles[self.first_uncertain_tile:]:
             tile.may_be_lost = True
-        if lost:
-            first_word = lost[0].number // 8
-            for word in self.words[self.first_segment_word:]:
-                if word.index >= first_word:
-                    word.may_be_lost = True
+        for word in self.words[self.first_uncertain_word:]:
+            word.may_be_lost = True
         self.segment += 1
         self._clear_core()
 
@@ -435,6 +444,7 @@ class Block:
         if self.retire_number % 8 != 0:
             raise ModelError(f"drain while header word {self.retire_number // 8} is open")
         self.first_uncertain_tile = len(self.tiles)
+        self.first_uncertain_word = len(self.words)
 
     # Pixel stream
 
@@ -467,12 +477,25 @@ class Block:
         self._number_tile()
 
     def _drop(self, skip):
+        # A counted drop takes a number with a zero header and its first beat's flags
         self.dropped = (self.dropped + 1) & 0xFFFFFFFF
+        number = self._take_number(self.first_user)
+        self.drops.append(Drop(self.segment, number, self.first_user))
+        self._retire(number, 0, bool(self.first_user & FRAME_END))
+        self._close_frame(self.first_user)
         self.rows = []
         self.state = SKIP_TO_LAST if skip else COLLECT
 
     def _number_tile(self):
         user = self.first_user
+        number = self._take_number(user)
+        code = encode_tile(self.rows, self.frame_budget)
+        self.tiles.append(Tile(self.segment, number, user, self.frame_budget, self.rows, code))
+        self._retire(number, code.length, bool(user & FRAME_END))
+        self._close_frame(user)
+        self.rows = []
+
+    def _take_number(self, user):
         if self.frame_budget is None:
             raise ModelError("tile numbered before any frame start")
 
@@ -485,12 +508,10 @@ class Block:
                 self.next_number = (self.next_number + 1) & 0xFFFF
 
         number = self.next_number
-        code = encode_tile(self.rows, self.frame_budget)
-        self.tiles.append(Tile(self.segment, number, user, self.frame_budget, self.rows, code))
         self.next_number = (number + 1) & 0xFFFF
-        self._retire(number, code.length, bool(user & FRAME_END))
-        self.rows = []
+        return number
 
+    def _close_frame(self, user):
         # Round up to a word after a frame end
         if user & FRAME_END:
             self.next_number = ((self.next_number + 7) & ~7) & 0xFFFF

@@ -16,6 +16,8 @@ OP_CORE_RESET = 3
 OP_CONTROL_RESET = 4
 OP_GAP = 5
 OP_DRAIN = 6
+OP_PACE = 7
+OP_JOINT_RESET = 8
 
 RESET_CYCLES = 8
 
@@ -189,8 +191,16 @@ class Run:
         self.records.append(OP_CONTROL_RESET << 108 | cycles)
         self.block.control_reset()
 
+    def joint_reset(self, cycles=RESET_CYCLES):
+        self.records.append(OP_JOINT_RESET << 108 | cycles)
+        self.block.joint_reset()
+
     def gap(self, cycles):
         self.records.append(OP_GAP << 108 | cycles)
+
+    def pace(self, cycles):
+        # The payload sink takes one beat in this many cycles, 0 for the run's own pattern
+        self.records.append(OP_PACE << 108 | cycles)
 
     def drain(self):
         self.records.append(OP_DRAIN << 108)
@@ -294,6 +304,29 @@ def random_mix(name, seed, size, drain_after=None):
     return run
 
 
+def random_window():
+    run = random_mix("random2", 3, 150)
+    content = run.content
+
+    # One lane gets every busy tile and the others flat ones, each tile a frame
+    # of its own so that it takes a whole header word, while the payload sink
+    # takes one beat in 12 cycles. Tiles are dealt to the lanes in turn, so
+    # every third tile lands on one lane. One-beat frames then take 8 numbers
+    # a beat while that lane's oldest tile is still coding.
+    run.pace(12)
+    run.budget(64)
+    row = 600
+    for group in range(30):
+        run.frame([content.worst_case()], [(0, row + group, 0)])
+        run.frame([content.flat()], [(1, row + group, 0)])
+        run.frame([content.flat()], [(2, row + group, 0)])
+        if group == 12:
+            for column in range(16):
+                run.send(short_beats(content.flat(), model.pack_user(column, row - 1, 0, True, True), 1))
+    run.pace(0)
+    return run
+
+
 def budgets():
     run = Run("budgets", 4)
     for frame, budget in enumerate((16, 64, 16)):
@@ -333,6 +366,22 @@ def core_reset():
     run.frame(frame_c[:12], positions_c[:12], end=False)
     run.send(changed_user_beats(content.mixed(), model.pack_user(*positions_c[12]), 6, 1))
     run.frame(frame_c[12:], positions_c[12:], start=False)
+    run.drain()
+
+    # Frame D is cut by both resets at once
+    run.budget(28)
+    frame_d = [content.over_budget(28) for _ in range(24)]
+    positions_d = raster(24, 6)
+    run.frame(frame_d[:18], positions_d[:18], end=False)
+    run.joint_reset()
+
+    # Segment 2: the rest of frame D goes uncounted, then frame E at the default budget
+    run.frame(frame_d[18:], positions_d[18:], start=False)
+    frame_e = [content.over_budget(28) for _ in range(16)]
+    positions_e = raster(16, 8)
+    run.frame(frame_e[:7], positions_e[:7], end=False)
+    run.send(short_beats(content.mixed(), model.pack_user(*positions_e[7]), 1))
+    run.frame(frame_e[8:], positions_e[8:], start=False)
     return run
 
 
@@ -345,7 +394,11 @@ def control_reset():
     run.frame(frame_0[:16], positions[:16], end=False)
     run.control_reset()
     run.frame(frame_0[16:], positions[16:], start=False)
-    run.frame([content.over_budget(24) for _ in range(30)], raster(30, 6))
+    frame_1 = [content.over_budget(24) for _ in range(30)]
+    positions = raster(30, 6)
+    run.frame(frame_1[:10], positions[:10], end=False)
+    run.control_reset()
+    run.frame(frame_1[10:], positions[10:], start=False)
     run.budget(16)
     run.frame([content.over_budget(16) for _ in range(10)], raster(10, 5))
     return run
@@ -391,11 +444,12 @@ def malformed():
     run.budget(40)
     column = iter(range(1000))
 
-    def good(start=False, end=False):
-        run.send(tile_beats(content.mixed(), model.pack_user(next(column), 0, 0, start, end)))
+    def good(start=False, end=False, samples=None):
+        samples = content.mixed() if samples is None else samples
+        run.send(tile_beats(samples, model.pack_user(next(column), 0, 0, start, end)))
 
-    def short(count, end=False):
-        run.send(short_beats(content.mixed(), model.pack_user(next(column), 0, 0, False, end), count))
+    def short(count, start=False, end=False):
+        run.send(short_beats(content.mixed(), model.pack_user(next(column), 0, 0, start, end), count))
 
     def unterminated():
         user = model.pack_user(next(column), 0, 0)
@@ -407,8 +461,8 @@ def malformed():
         beats += [(beats[0][0], user, False)] * (extra - 1) + [(beats[1][0], user, True)]
         run.send(beats)
 
-    def changed_user(at, last=False, start=False, change=1 << 10):
-        user = model.pack_user(next(column), 0, 0, start)
+    def changed_user(at, last=False, start=False, change=1 << 10, end=False):
+        user = model.pack_user(next(column), 0, 0, start, end)
         run.send(changed_user_beats(content.mixed(), user, at, change, last))
 
     # Frame 0: every kind of fault, and a dropped frame-end tile
@@ -452,6 +506,41 @@ def malformed():
     # Frame 3: a clean frame
     good(start=True)
     for _ in range(4):
+        good()
+    good(end=True)
+
+    # Frame 4: its frame-start tile has TLAST on beat 3 and still latches the
+    # smaller budget written for it
+    run.budget(20)
+    short(3, start=True)
+    for _ in range(9):
+        good(samples=content.over_budget(20))
+    good(end=True, samples=content.over_budget(20))
+    run.budget(40)
+
+    # Frame 5: its frame-end tile changes TUSER on beat 4 and still closes the word
+    good(start=True)
+    good()
+    good()
+    changed_user(4, end=True)
+
+    # Frame 6: its frame-end tile is lost in a skip, so frame 7's start
+    # completes the word without TLAST
+    good(start=True)
+    good()
+    unterminated()
+    good(end=True)
+
+    # Frame 7: one-beat tiles back to back, then one-beat frames of their own
+    good(start=True)
+    for _ in range(12):
+        short(1)
+    for _ in range(6):
+        short(1, start=True, end=True)
+
+    # Frame 8: a clean frame after them
+    good(start=True)
+    for _ in range(3):
         good()
     good(end=True)
     return run
@@ -526,19 +615,60 @@ def frames54_check(run):
             "frames54: frame-end words are not partial")
 
 
+def numbers_without_tile(run, word):
+    taken = {(tile.segment, tile.number) for tile in run.block.tiles}
+    taken |= {(drop.segment, drop.number) for drop in run.block.drops}
+    return [number for number in range(8 * word.index, 8 * word.index + 8)
+            if (word.segment, number) not in taken]
+
+
 def malformed_check(run):
-    expect(run, 11, 1)
-    skipped = [word for word in run.block.words if not word.last and 0 in word.headers]
+    expect(run, 32, 1, [20, 40])
+    skipped = [word for word in run.block.words if not word.last and numbers_without_tile(run, word)]
     require(skipped, "malformed: no word completed by a frame start's skip")
+
+    # Drops that end a frame or start one
+    drops = {drop.number: drop for drop in run.block.drops}
+    closing = [word for word in run.block.words if word.last
+               and any(drops.get(8 * word.index + position) is not None
+                       and drops[8 * word.index + position].user & model.FRAME_END
+                       for position in range(8))]
+    require(len(closing) >= 8, f"malformed: {len(closing)} words closed by a dropped frame-end tile")
+    opening = [drop for drop in run.block.drops if drop.user & model.FRAME_START]
+    require(all(drop.number % 8 == 0 for drop in opening) and len(opening) >= 8,
+            "malformed: dropped frame-start tiles do not start words")
+
+    # The frame behind the malformed frame-start tile is coded at 20, and cut there
+    cut = [tile for tile in run.block.tiles if tile.budget == 20]
+    require(len(cut) == 10 and all(tile.code.end == model.END_BUDGET for tile in cut),
+            "malformed: frame 4 is not coded at its new budget")
+
+    # Twelve one-beat tiles back to back take consecutive numbers
+    numbers = sorted(drops)
+    longest = run_length = 1
+    for before, after in zip(numbers, numbers[1:]):
+        run_length = run_length + 1 if after == before + 1 else 1
+        longest = max(longest, run_length)
+    require(longest >= 12, f"malformed: longest run of consecutive dropped numbers is {longest}")
+
+
+def random_window_check(run):
+    expect(run, 16, 1, None)
+    busy = [tile for tile in run.block.tiles if tile.row >= 600 and tile.code.end == model.END_STEPS]
+    flat = [tile for tile in run.block.tiles if tile.row >= 600 and tile.code.length <= 16
+            and tile.code.steps < 32]
+    require(len(busy) == 30 and len(flat) == 60, "random2: window section tiles are not busy and flat")
+    span = busy[1].number - busy[0].number
+    require(span == 24, f"random2: busy tiles are {span} numbers apart")
 
 
 RUNS = [
     (workload, worst_case_check),
     (lambda: random_mix("random1", 2, 150, drain_after=3), lambda run: expect(run, 0, 1)),
-    (lambda: random_mix("random2", 3, 150), lambda run: expect(run, 0, 1)),
+    (random_window, random_window_check),
     (budgets, budgets_check),
     (frames54, frames54_check),
-    (core_reset, lambda run: expect(run, 1, 2, [20, 32])),
+    (core_reset, lambda run: expect(run, 1, 3, [20, 28, 32, 64])),
     (control_reset, lambda run: expect(run, 0, 1, [16, 24, 64])),
     (midtile_reset, lambda run: expect(run, 1, 3, [20, 32])),
     (malformed, malformed_check),

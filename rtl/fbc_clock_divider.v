@@ -3,37 +3,39 @@
 module fbc_clock_divider (
     input  wire clk,
     input  wire rst_n,
-    input  wire s_axil_aresetn,
     input  wire test_mode,
     output wire ctl_clk,
     output reg  ctl_phase
 );
 
-    // Sample both resets on clk
+    // Sample the core reset
     reg core_reset;
-    reg control_reset;
+    reg core_reset_last;
 
     always @(posedge clk) begin
-        core_reset    <= ~rst_n;
-        control_reset <= ~s_axil_aresetn;
+        core_reset      <= ~rst_n;
+        core_reset_last <= core_reset;
     end
 
-    // Load the phase only while both resets are asserted, so that a reset of
-    // one domain alone neither stops ctl_clk nor runs it at the clk rate.
-    wire both_reset = core_reset & control_reset;
+    // Restart the phase in the cycle after a core reset ends. Otherwise the
+    // phase toggles freely, so ctl_clk runs at half the clk rate from
+    // power-on and through every reset, and a restart can only lengthen one
+    // ctl_clk period. The restart is what gives the phase a known value in
+    // four-state simulation.
+    wire restart = core_reset_last & ~core_reset;
 
     reg  phase;
-    wire phase_next = ~both_reset & ~phase;
+    wire phase_next = ~restart & ~phase;
 
     always @(posedge clk) begin
         phase     <= phase_next;
         ctl_phase <= phase_next;
     end
 
-    // Open the gate every other cycle, and on every cycle during both resets
+    // Open the gate every other cycle
     fbc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (phase | both_reset),
+        .enable      (phase),
         .test_enable (test_mode),
         .gated_clk   (ctl_clk)
     );

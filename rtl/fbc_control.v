@@ -13,13 +13,13 @@ module fbc_control #(
     output wire        s_axil_wready,
     input  wire [31:0] s_axil_wdata,
     input  wire [3:0]  s_axil_wstrb,
-    output reg         s_axil_bvalid,
+    output wire        s_axil_bvalid,
     input  wire        s_axil_bready,
     output reg  [1:0]  s_axil_bresp,
     input  wire        s_axil_arvalid,
-    output reg         s_axil_arready,
+    output wire        s_axil_arready,
     input  wire [7:0]  s_axil_araddr,
-    output reg         s_axil_rvalid,
+    output wire        s_axil_rvalid,
     input  wire        s_axil_rready,
     output reg  [31:0] s_axil_rdata,
     output reg  [1:0]  s_axil_rresp,
@@ -48,14 +48,23 @@ module fbc_control #(
     // transfer completes at the edge after the one that samples it low.
     wire handshake_clear = ~s_axil_aresetn | control_reset;
 
-    // Write address and data, taken together
+    // Hold the ready and response valid outputs low while the reset port is
+    // low. This covers the edge that first samples it, and a power-on reset
+    // before the registers have been cleared.
     reg write_ready;
+    reg write_response;
+    reg read_ready;
+    reg read_response;
 
-    assign s_axil_awready = write_ready;
-    assign s_axil_wready  = write_ready;
+    assign s_axil_awready = write_ready & s_axil_aresetn;
+    assign s_axil_wready  = write_ready & s_axil_aresetn;
+    assign s_axil_bvalid  = write_response & s_axil_aresetn;
+    assign s_axil_arready = read_ready & s_axil_aresetn;
+    assign s_axil_rvalid  = read_response & s_axil_aresetn;
 
-    wire write_start = s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid;
-    wire write_fire  = write_ready & s_axil_awvalid & s_axil_wvalid;
+    // Write address and data, taken together
+    wire write_start = s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_response;
+    wire write_fire  = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
 
     always @(posedge ctl_clk) begin
         if (handshake_clear) begin
@@ -92,11 +101,11 @@ module fbc_control #(
     // Write response
     always @(posedge ctl_clk) begin
         if (handshake_clear) begin
-            s_axil_bvalid <= 1'b0;
+            write_response <= 1'b0;
         end else if (write_fire) begin
-            s_axil_bvalid <= 1'b1;
+            write_response <= 1'b1;
         end else if (s_axil_bready) begin
-            s_axil_bvalid <= 1'b0;
+            write_response <= 1'b0;
         end
     end
 
@@ -107,14 +116,14 @@ module fbc_control #(
     end
 
     // Read address
-    wire read_start = s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
+    wire read_start = s_axil_arvalid & ~read_ready & ~read_response;
     wire read_fire  = s_axil_arready & s_axil_arvalid;
 
     always @(posedge ctl_clk) begin
         if (handshake_clear) begin
-            s_axil_arready <= 1'b0;
+            read_ready <= 1'b0;
         end else begin
-            s_axil_arready <= read_start;
+            read_ready <= read_start;
         end
     end
 
@@ -141,11 +150,11 @@ module fbc_control #(
     // Read response
     always @(posedge ctl_clk) begin
         if (handshake_clear) begin
-            s_axil_rvalid <= 1'b0;
+            read_response <= 1'b0;
         end else if (read_fire) begin
-            s_axil_rvalid <= 1'b1;
+            read_response <= 1'b1;
         end else if (s_axil_rready) begin
-            s_axil_rvalid <= 1'b0;
+            read_response <= 1'b0;
         end
     end
 

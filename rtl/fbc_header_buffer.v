@@ -18,6 +18,10 @@ module fbc_header_buffer #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [2:0]           skip_count,
 
+    input  wire                 drop_valid,
+    input  wire [5:0]           drop_number,
+    input  wire                 drop_frame_end,
+
     output reg  [15:0]          window_base,
 
     output reg                  m_hdr_tvalid,
@@ -43,16 +47,19 @@ module fbc_header_buffer #(
         end
     end
 
-    // Find the window entries written this cycle
+    // Find the window entries written this cycle. A dropped tile writes a
+    // zero-length header that keeps its frame end flag.
     reg [63:0]     entry_set;
     reg [7*64-1:0] set_length;
     reg [63:0]     set_frame_end;
+    reg            drop_entry;
 
     always @(*) begin
         for (entry = 0; entry < 64; entry = entry + 1) begin
-            entry_set[entry]         = skip_valid & (skip_from[5:3] == entry[5:3]) & skip_mask[entry[2:0]];
+            drop_entry               = drop_valid & (drop_number == entry[5:0]);
+            entry_set[entry]         = (skip_valid & (skip_from[5:3] == entry[5:3]) & skip_mask[entry[2:0]]) | drop_entry;
             set_length[7*entry +: 7] = 7'd0;
-            set_frame_end[entry]     = 1'b0;
+            set_frame_end[entry]     = drop_entry & drop_frame_end;
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 if (header_valid[lane] && header_number[16*lane +: 6] == entry[5:0]) begin
                     entry_set[entry]         = 1'b1;
@@ -312,7 +319,7 @@ module fbc_header_buffer #(
 
     // Report an empty window and queue
     always @(posedge clk) begin
-        header_idle <= ~|entry_valid & (queued_words == 9'd0) & ~read_pending & ~hold_valid & ~m_hdr_tvalid;
+        header_idle <= ~|entry_valid & ~skip_valid & ~drop_valid & (queued_words == 9'd0) & ~read_pending & ~hold_valid & ~m_hdr_tvalid;
     end
 
 endmodule

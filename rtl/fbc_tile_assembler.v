@@ -18,6 +18,10 @@ module fbc_tile_assembler (
     output reg  [15:0] skip_from,
     output reg  [2:0]  skip_count,
 
+    output reg         drop_valid,
+    output reg  [5:0]  drop_number,
+    output reg         drop_frame_end,
+
     output reg         row_valid,
     output reg  [2:0]  row_index,
     output reg  [79:0] row_data,
@@ -90,7 +94,20 @@ module fbc_tile_assembler (
     wire user_match = (head_user == tile_user);
 
     // Hold a first beat until the wavelet can start a tile
-    assign pop = head_valid & (skip_beat | middle_beat | final_beat | (first_beat & tile_start_ok));
+    wire beat_allowed = skip_beat | middle_beat | final_beat | (first_beat & tile_start_ok);
+
+    // Hold a beat that can take a number until window_room has been formed
+    // from the current tile_count. The check is registered, so it lags a
+    // new count by one cycle, and the cycle after every number waits. The
+    // window base only moves forward, so a check that held stays true. The
+    // next number is at most tile_count + 7 and the check asks for
+    // tile_count + 8 - window_base <= 64, so no number is ever 64 or more
+    // ahead of window_base, even with one-beat tiles in every cycle.
+    reg  number_wait;
+    wire number_beat = middle_beat | final_beat | (first_beat & head_last);
+    wire number_open = window_room & ~number_wait;
+
+    assign pop = head_valid & beat_allowed & (number_open | ~number_beat);
 
     wire forward = pop & ((first_beat & ~head_last)
                         | (middle_beat & user_match & ~head_last)
@@ -103,13 +120,16 @@ module fbc_tile_assembler (
 
     // Number the tile, aligned to eight at a frame start and after a frame
     // end. The alignment after a frame end waits for the next tile, so that
-    // one tile never reports two skips.
+    // one tile never reports two skips. Dropped tiles that are counted take
+    // a number too. A one-beat tile has its flags in head_user, because
+    // tile_user is loaded at the same edge.
     reg         end_pending;
-    wire        frame_start = tile_user[22];
-    wire        align = frame_start | end_pending;
+    wire [1:0]  frame_flags = first_beat ? head_user[23:22] : tile_user[23:22];
+    wire        align = frame_flags[0] | end_pending;
     wire        count_unaligned = (tile_count[2:0] != 3'd0);
     wire [15:0] count_aligned = {tile_count[15:3] + {12'd0, count_unaligned}, 3'd0};
     wire [15:0] tile_number = align ? count_aligned : tile_count;
+    wire        number_take = commit | drop;
 
     // Accept and check beats
     always @(posedge clk) begin
@@ -122,18 +142,22 @@ module fbc_tile_assembler (
             dropped_count <= 32'd0;
             row_valid <= 1'b0;
             skip_valid <= 1'b0;
+            drop_valid <= 1'b0;
+            number_wait <= 1'b0;
         end else begin
             queue_count <= queue_count_next;
             row_valid <= forward;
-            skip_valid <= commit & align & count_unaligned;
+            skip_valid <= number_take & align & count_unaligned;
+            drop_valid <= drop;
+            number_wait <= number_take;
 
             if (drop) begin
                 dropped_count <= dropped_count + 32'd1;
             end
 
-            if (commit) begin
+            if (number_take) begin
                 tile_count <= tile_number + 16'd1;
-                end_pending <= tile_user[23];
+                end_pending <= frame_flags[1];
             end
 
             if (pop & first_beat) begin
@@ -150,10 +174,9 @@ module fbc_tile_assembler (
         end
     end
 
-    // Hold the input while the header window has no room. The ready register
-    // falls two cycles after a number is taken, and at most four beats of the
-    // next tile can be accepted by then, so no tile is numbered without room.
-    // Clear the stream ready at the edge that samples rst_n low.
+    // Hold the input while the header window has no room. Beats accepted
+    // before the ready falls wait at the numbering gate above. Clear the
+    // stream ready at the edge that samples rst_n low.
     wire [1:0] queue_count_after = core_reset ? 2'd0 : queue_count_next;
 
     always @(posedge clk) begin
@@ -185,11 +208,17 @@ module fbc_tile_assembler (
         row_index <= beat_index;
         row_data <= head_data;
         tile_desc <= {tile_budget, tile_user[23], tile_user[21:20], tile_user[19:10], tile_user[9:0], tile_number};
-        skip_from <= tile_count;
-        skip_count <= 3'd0 - tile_count[2:0];
     end
 
-    assign asm_idle = (queue_count == 2'd0) & ~row_valid & ((mode != MODE_NORMAL) | (beat_index == 3'd0));
+    // Register the skipped numbers and the header of a dropped tile
+    always @(posedge clk) begin
+        skip_from <= tile_count;
+        skip_count <= 3'd0 - tile_count[2:0];
+        drop_number <= tile_number[5:0];
+        drop_frame_end <= frame_flags[1];
+    end
+
+    assign asm_idle = (queue_count == 2'd0) & ~row_valid & ~drop_valid & ((mode != MODE_NORMAL) | (beat_index == 3'd0));
     assign input_held = ~window_room;
 
 endmodule

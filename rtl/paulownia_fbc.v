@@ -64,12 +64,11 @@ module paulownia_fbc #(
     wire ctl_clk;
 
     fbc_clock_divider u_clock_divider (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .s_axil_aresetn (s_axil_aresetn),
-        .test_mode      (test_mode),
-        .ctl_clk        (ctl_clk),
-        .ctl_phase      (ctl_phase)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .ctl_clk   (ctl_clk),
+        .ctl_phase (ctl_phase)
     );
 
     // Control registers
@@ -114,6 +113,9 @@ module paulownia_fbc #(
     wire        skip_valid;
     wire [15:0] skip_from;
     wire [2:0]  skip_count;
+    wire        drop_valid;
+    wire [5:0]  drop_number;
+    wire        drop_frame_end;
     wire        row_valid;
     wire [2:0]  row_index;
     wire [79:0] row_data;
@@ -122,27 +124,30 @@ module paulownia_fbc #(
     wire        asm_idle;
 
     fbc_tile_assembler u_tile_assembler (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .core_reset    (core_reset),
-        .s_pix_tvalid  (s_pix_tvalid),
-        .s_pix_tready  (s_pix_tready),
-        .s_pix_tdata   (s_pix_tdata),
-        .s_pix_tuser   (s_pix_tuser),
-        .s_pix_tlast   (s_pix_tlast),
-        .budget        (budget),
-        .window_base   (window_base),
-        .skip_valid    (skip_valid),
-        .skip_from     (skip_from),
-        .skip_count    (skip_count),
-        .row_valid     (row_valid),
-        .row_index     (row_index),
-        .row_data      (row_data),
-        .tile_desc     (tile_desc),
-        .tile_start_ok (tile_start_ok),
-        .dropped_count (dropped_count),
-        .asm_idle      (asm_idle),
-        .input_held    (input_held)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .core_reset     (core_reset),
+        .s_pix_tvalid   (s_pix_tvalid),
+        .s_pix_tready   (s_pix_tready),
+        .s_pix_tdata    (s_pix_tdata),
+        .s_pix_tuser    (s_pix_tuser),
+        .s_pix_tlast    (s_pix_tlast),
+        .budget         (budget),
+        .window_base    (window_base),
+        .skip_valid     (skip_valid),
+        .skip_from      (skip_from),
+        .skip_count     (skip_count),
+        .drop_valid     (drop_valid),
+        .drop_number    (drop_number),
+        .drop_frame_end (drop_frame_end),
+        .row_valid      (row_valid),
+        .row_index      (row_index),
+        .row_data       (row_data),
+        .tile_desc      (tile_desc),
+        .tile_start_ok  (tile_start_ok),
+        .dropped_count  (dropped_count),
+        .asm_idle       (asm_idle),
+        .input_held     (input_held)
     );
 
     // Wavelet
@@ -255,6 +260,9 @@ module paulownia_fbc #(
         .skip_valid       (skip_valid),
         .skip_from        (skip_from),
         .skip_count       (skip_count),
+        .drop_valid       (drop_valid),
+        .drop_number      (drop_number),
+        .drop_frame_end   (drop_frame_end),
         .window_base      (window_base),
         .m_hdr_tvalid     (m_hdr_tvalid),
         .m_hdr_tready     (m_hdr_tready),

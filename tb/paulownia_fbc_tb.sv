@@ -10,6 +10,8 @@ module paulownia_fbc_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int QUIET_LIMIT = 20000;
   localparam int AXI_LIMIT = 64;
+  localparam int PHASE_SETTLE = 2;
+  localparam int CONTROL_LAG = 8;
 
   localparam logic [7:0] ADDR_IDENT = 8'h00;
   localparam logic [7:0] ADDR_CAPABILITY = 8'h04;
@@ -24,6 +26,7 @@ module paulownia_fbc_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCHES = 2;
+  localparam int READY_PACED = 3;
 
   logic         clk = 1'b1;
   logic         strobe = 1'b0;
@@ -115,6 +118,8 @@ module paulownia_fbc_tb;
   int    seed = 1;
   real   period_ns = 1.17647;
   int    ready_mode = READY_ALWAYS;
+  int    run_ready_mode = READY_ALWAYS;
+  int    pace = 0;
   bit    input_gaps = 1'b0;
   bit    workload = 1'b0;
   bit    sparse = 1'b0;
@@ -177,6 +182,8 @@ module paulownia_fbc_tb;
   // AXI4-Lite history, sampled at ctl_clk edges
   bit          axi_busy = 1'b0;
   bit          ctl_rst_seen = 1'b1;
+  bit          ctl_rst_seen_before = 1'b1;
+  int          control_resets = 0;
   bit          b_waiting = 1'b0;
   logic [1:0]  b_last_resp = '0;
   bit          r_waiting = 1'b0;
@@ -203,6 +210,16 @@ module paulownia_fbc_tb;
   int          track_segments = 1;
   int          frames_sent = 0;
   bit          core_reset_busy = 1'b0;
+
+  // ctl_phase history
+  int          reset_edges = 0;
+  int          release_edges = -1;
+  bit          rst_at_edge = 1'b0;
+  bit          rst_at_edge_before = 1'b0;
+  bit          phase_judged = 1'b0;
+  bit          phase_before = 1'b0;
+  int          restarts = 0;
+  int          restarts_lengthened = 0;
   longint      pixel_held = 0;
   longint      payload_held = 0;
   longint      header_held = 0;
@@ -401,7 +418,7 @@ module paulownia_fbc_tb;
     for (i = 0; i < stim_count; i++) begin
       case (stim_mem[i][111:108])
         4'd1: cycle_limit += 200;
-        4'd3, 4'd4, 4'd5: cycle_limit += longint'(stim_mem[i][15:0]) + 200;
+        4'd3, 4'd4, 4'd5, 4'd8: cycle_limit += longint'(stim_mem[i][15:0]) + 200;
         default: cycle_limit += 2000;
       endcase
     end
@@ -460,6 +477,10 @@ module paulownia_fbc_tb;
         m_pay_tready = (cycle % 3000) >= 2400;
         m_hdr_tready = (cycle % 1700) < 1200;
       end
+      READY_PACED: begin
+        m_pay_tready = (cycle % pace) == 0;
+        m_hdr_tready = 1'b1;
+      end
       default: begin
         m_pay_tready = 1'b1;
         m_hdr_tready = 1'b1;
@@ -492,6 +513,18 @@ module paulownia_fbc_tb;
     end
   endfunction
 
+  // A counted drop takes a number, aligned by its first beat's flags
+  function automatic void dropped_tile();
+    track_dropped++;
+    if (track_user[22])
+      track_number = (track_number + 16'd7) & 16'hfff8;
+    track_number++;
+    if (track_user[23]) begin
+      track_number = (track_number + 16'd7) & 16'hfff8;
+      frames_sent++;
+    end
+  endfunction
+
   function automatic void track_beat(logic [23:0] user, logic last);
     if (track_wait_start) begin
       if (!user[22])
@@ -507,13 +540,13 @@ module paulownia_fbc_tb;
       track_user = user;
       track_beats = 1;
       if (last) begin
-        track_dropped++;
+        dropped_tile();
         track_beats = 0;
       end
       return;
     end
     if (user != track_user) begin
-      track_dropped++;
+      dropped_tile();
       track_beats = 0;
       track_skip = !last;
       return;
@@ -524,11 +557,11 @@ module paulownia_fbc_tb;
       if (last) begin
         good_tile(track_user);
       end else begin
-        track_dropped++;
+        dropped_tile();
         track_skip = 1'b1;
       end
     end else if (last) begin
-      track_dropped++;
+      dropped_tile();
       track_beats = 0;
     end
   endfunction
@@ -692,15 +725,24 @@ module paulownia_fbc_tb;
   endfunction
 
   // AXI4-Lite checks at each ctl_clk edge
+  // No transfer completes at an edge that samples s_axil_aresetn low, at the
+  // edge that samples it high again, or at the edge after that one.
   function automatic void check_axi_edge();
     bit aw_done;
     bit ar_done;
     bit b_done;
     bit r_done;
-    if (!ctl_rst_seen) begin
+    string edge_name;
+    if (!s_axil_aresetn || !ctl_rst_seen || !ctl_rst_seen_before) begin
+      if (!s_axil_aresetn)
+        edge_name = "that samples s_axil_aresetn low";
+      else if (!ctl_rst_seen)
+        edge_name = "that samples s_axil_aresetn high after the reset";
+      else
+        edge_name = "after the one that samples s_axil_aresetn high";
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
-        fail($sformatf("AXI4-Lite output high in control reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
-                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+        fail($sformatf("AXI4-Lite output high at a ctl_clk edge %s (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                       edge_name, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
       writes_open = 0;
       reads_open = 0;
       b_waiting = 1'b0;
@@ -734,6 +776,7 @@ module paulownia_fbc_tb;
       if (aw_done || ar_done || b_done || r_done)
         last_progress = cycle;
     end
+    ctl_rst_seen_before = ctl_rst_seen;
     ctl_rst_seen = s_axil_aresetn;
   endfunction
 
@@ -762,6 +805,49 @@ module paulownia_fbc_tb;
     if (core_reset && (s_pix_tready || m_pay_tvalid || m_hdr_tvalid))
       fail($sformatf("stream port open in core reset (s_pix_tready %0d m_pay_tvalid %0d m_hdr_tvalid %0d)",
                      s_pix_tready, m_pay_tvalid, m_hdr_tvalid));
+
+    // AXI4-Lite ready and response valid low while s_axil_aresetn is low, at power-on too
+    if (!s_axil_aresetn && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+                            s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail($sformatf("AXI4-Lite output not low while s_axil_aresetn is low (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+
+    // count edges since the one that sampled rst_n high after a reset
+    if (rst_at_edge && !rst_at_edge_before)
+      release_edges = 0;
+    else if (release_edges >= 0 && release_edges < 1000)
+      release_edges++;
+
+    // ctl_phase alternates high and low at all times, resets included. The
+    // one exception is the divider's restart: the phase is loaded with 0 in
+    // the cycle after the edge that samples rst_n high, so ctl_phase is low
+    // then and may have been low in the cycle before too. Flops start random
+    // in gate-level runs, so nothing is judged before PHASE_SETTLE edges
+    // have sampled rst_n low.
+    if (reset_edges >= PHASE_SETTLE) begin
+      if (ctl_phase !== 1'b0 && ctl_phase !== 1'b1) begin
+        fail($sformatf("ctl_phase %b", ctl_phase));
+      end else if (phase_judged) begin
+        if (phase_before && ctl_phase)
+          fail("ctl_phase high in two clk cycles in a row");
+        if (!phase_before && !ctl_phase && release_edges != 1)
+          fail(release_edges < 0 ? "ctl_phase low in two clk cycles in a row before rst_n was first released" :
+               $sformatf("ctl_phase low in two clk cycles in a row, %0d edges after rst_n was sampled high",
+                         release_edges));
+        if (release_edges == 1 && ctl_phase)
+          fail("ctl_phase high in the cycle after the divider's restart");
+        if (release_edges == 1) begin
+          restarts++;
+          restarts_lengthened += int'(!phase_before);
+        end
+      end
+      phase_judged = 1'b1;
+    end
+    phase_before = (ctl_phase === 1'b1);
+    if (!rst_n && reset_edges < PHASE_SETTLE)
+      reset_edges++;
+    rst_at_edge_before = rst_at_edge;
+    rst_at_edge = rst_n;
 
     // no unknown outputs after reset
     if (started) begin
@@ -881,14 +967,16 @@ module paulownia_fbc_tb;
     end
   endfunction
 
+  // A read with now set is presented in the current cycle, which must have ctl_phase high
   task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] resp,
-                          input bit timed = 1'b1);
+                          input bit timed = 1'b1, input bit now = 1'b0);
     int waited;
     int request_wait;
     int response_wait;
     data = '0;
     resp = 2'd3;
-    wait_phase();
+    if (!now)
+      wait_phase();
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     s_axil_rready = response_ready();
@@ -1120,24 +1208,115 @@ module paulownia_fbc_tb;
     @(negedge clk);
   endtask
 
+  // Release s_axil_aresetn before the ctl_clk edge that samples it high.
+  // No transfer completes at that edge or the next, so return in the cycle
+  // before the next one: an access started then is presented in the first
+  // ctl_clk cycle after the reset ends.
+  task automatic release_control();
+    wait_phase();
+    s_axil_aresetn = 1'b1;
+    wait_phase();
+  endtask
+
+  // Control reset alone, with a write and a read on the port as it falls.
+  // They are offered one ctl_clk edge before the edge that samples the reset
+  // low, so the block's registered readies rise for that edge, and held
+  // through it as a master's would be. The master then drops them, being in
+  // reset itself.
   task automatic control_reset(int length);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] resp;
     take_axi();
+    activity = "in a control reset";
+    control_resets++;
+    value = (budget_expected == 32'd17) ? 32'd18 : 32'd17;
+    wait_phase();
+    s_axil_awaddr = ADDR_BUDGET;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = ADDR_BUDGET;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
     wait_phase();
     s_axil_aresetn = 1'b0;
-    note($sformatf("cycle %0d: s_axil_aresetn low for %0d cycles", cycle, length));
+    note($sformatf("cycle %0d: s_axil_aresetn low for %0d cycles, BUDGET write of %0d and read on the port", cycle,
+                   length, value));
+    wait_phase();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
     fork
       begin
         repeat (length) @(negedge clk);
-        wait_phase();
-        s_axil_aresetn = 1'b1;
         budget_expected = 32'd64;
 
-        // An access right after the reset: BUDGET is back at 64
+        // Every other reset: a read presented with the release, a cycle
+        // earlier than AXI lets a master start. It must not complete up to
+        // the edge after the one that samples the reset high.
+        if (control_resets % 2 == 0) begin
+          wait_phase();
+          s_axil_aresetn = 1'b1;
+          axi_read(ADDR_BUDGET, data, resp, 1'b0, 1'b1);
+          if (data !== 32'd64 || resp !== OKAY)
+            fail($sformatf("BUDGET read as the control reset ends: %h resp %0d, expected 64", data, resp));
+          note($sformatf("cycle %0d: control reset over, BUDGET read as it ended", cycle));
+        end else begin
+          release_control();
+          note($sformatf("cycle %0d: control reset over", cycle));
+        end
+
+        // The write on the port at the reset never took effect
         expect_read(ADDR_BUDGET, 32'd64, OKAY, "BUDGET in the first cycle after the control reset");
-        note($sformatf("cycle %0d: control reset over, BUDGET read back", cycle));
+        note($sformatf("cycle %0d: BUDGET read back", cycle));
         give_axi();
       end
     join_none
+  endtask
+
+  // Both resets together, released as the integration rule asks: rst_n
+  // first, s_axil_aresetn at least CONTROL_LAG clk cycles later
+  task automatic joint_reset(int length);
+    while (core_reset_busy)
+      @(negedge clk);
+    core_reset_busy = 1'b1;
+    take_axi();
+
+    // lower s_axil_aresetn as any control input, and rst_n a cycle later
+    wait_phase();
+    s_pix_tvalid = 1'b0;
+    s_axil_aresetn = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("cycle %0d: rst_n and s_axil_aresetn low together, rst_n for %0d cycles", cycle, length);
+    fork
+      begin
+        repeat (length) @(negedge clk);
+
+        // Release rst_n in a cycle with ctl_phase low, so that the divider's
+        // restart falls where the phase is 0 anyway and lengthens no ctl_clk
+        // period. Other releases fall at either phase, and each run prints
+        // how many of its restarts lengthened a period.
+        wait_phase();
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (CONTROL_LAG - 1) @(negedge clk);
+        release_control();
+        budget_expected = 32'd64;
+        expect_read(ADDR_BUDGET, 32'd64, OKAY, "BUDGET in the first cycle after the joint reset");
+        note($sformatf("cycle %0d: joint reset over, BUDGET read back", cycle));
+        give_axi();
+        core_reset_busy = 1'b0;
+      end
+    join_none
+
+    // offer the next beat from the second cycle of the reset on, to be held through it
+    @(negedge clk);
   endtask
 
   // tiles that have left, or must leave, by now
@@ -1152,21 +1331,16 @@ module paulownia_fbc_tb;
     return header_pointer >= header_target;
   endfunction
 
+  // Every word below the next number is closed, and must leave
   task automatic drain();
-    int last;
     int target;
     int word;
-    bit closed;
     activity = "draining";
     target = 0;
-    if (track_good > 0 && segment < SEGMENT_MAX && segment_first[segment] >= 0) begin
-      last = segment_first[segment] + track_good - 1;
-      word = int'(tile_number(last)) / 8;
-      closed = tile_mem[last][593] || tile_number(last) % 8 == 7;
-      for (int h = 0; h < header_count; h++)
-        if (header_segment(h) == segment && (header_index(h) < word || (header_index(h) == word && closed)))
-          target = h + 1;
-    end
+    word = int'(track_number) / 8;
+    for (int h = 0; h < header_count; h++)
+      if (header_segment(h) == segment && header_index(h) < word)
+        target = h + 1;
     while (!drained(target) && !run_over)
       @(negedge clk);
     $display("cycle %0d: drained, %0d tiles and %0d header words out", cycle, tiles_received, headers_received);
@@ -1221,6 +1395,7 @@ module paulownia_fbc_tb;
     end else if (test_name == "full_lanes") begin
       ready_mode = READY_STRETCHES;
     end
+    run_ready_mode = ready_mode;
     $display("test %s, seed %0d, ready mode %0d, input gaps %0d", test_name, seed, ready_mode, input_gaps);
     for (int tid = 0; tid < 16; tid++) begin
       packet_open[tid] = 1'b0;
@@ -1232,11 +1407,12 @@ module paulownia_fbc_tb;
       tile_done[t] = 1'b0;
     load_case();
 
-    // both resets together
+    // both resets together, then rst_n and, CONTROL_LAG cycles or more later, s_axil_aresetn
     repeat (10) @(negedge clk);
     started = 1'b1;
     rst_n = 1'b1;
-    s_axil_aresetn = 1'b1;
+    repeat (CONTROL_LAG - 1) @(negedge clk);
+    release_control();
     last_progress = cycle;
 
     // identify the block, with the first access right after reset
@@ -1277,6 +1453,13 @@ module paulownia_fbc_tb;
           end
         end
         6: drain();
+        7: begin
+          pace = int'(stim_mem[i][15:0]);
+          ready_mode = (pace > 0) ? READY_PACED : run_ready_mode;
+          $display("cycle %0d: payload sink %0s", cycle,
+                   pace > 0 ? $sformatf("takes one beat in %0d cycles", pace) : "back to the run's pattern");
+        end
+        8: joint_reset(int'(stim_mem[i][15:0]));
         default: fail($sformatf("case %s: stimulus record %0d has op %0d", test_name, i, op));
       endcase
     end
@@ -1322,6 +1505,7 @@ module paulownia_fbc_tb;
     $display("test %s: %0d tiles and %0d header words checked, %0d cycles", test_name, tiles_received,
              headers_received, cycle);
     $display("held off: pixel input %0d cycles, payload %0d, headers %0d", pixel_held, payload_held, header_held);
+    $display("divider restarts: %0d, %0d of them with ctl_phase low in two cycles", restarts, restarts_lengthened);
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end

@@ -25,7 +25,7 @@ check() {
 
 # Build every stage to GDS and the hand-off views
 echo "signoff: building the layout"
-if ! make layout views > build/signoff_logs/layout.log 2>&1; then
+if ! make gds views > build/signoff_logs/layout.log 2>&1; then
   tail -n 30 build/signoff_logs/layout.log
   echo "signoff: the layout did not build"
   echo "SIGNOFF FAIL paulownia_fbc (not signed off): the layout did not build"
@@ -34,6 +34,7 @@ fi
 
 # The project's own checks
 final=build/flow/results/asap7/paulownia_fbc/base/6_final.odb
+check route_drc make route-drc
 check scan make scan-shift SCAN_DATABASE=$final
 check fourstate make fourstate
 check withdrawn make check-withdrawn

@@ -7,6 +7,8 @@ module fourstate_tb;
   localparam int  AXI_LIMIT = 32;
   localparam int  DRAIN_LIMIT = 4000;
   localparam int  REPORT_LIMIT = 3;
+  localparam int  CONTROL_LAG = 8;
+  localparam int  CLOCK_SETTLE = 2;
 
   localparam logic [7:0] ADDR_CAPABILITY = 8'h04;
   localparam logic [7:0] ADDR_BUDGET = 8'h08;
@@ -38,7 +40,10 @@ module fourstate_tb;
   localparam int CONTROL_TILES = 23;
   localparam int RESET_GATES = 24;
   localparam int CORE_GATES = 25;
-  localparam int CHECKS = 26;
+  localparam int JOINT_AXI_LOW = 26;
+  localparam int CLOCK_SPACING = 27;
+  localparam int CONTROL_EDGES = 28;
+  localparam int CHECKS = 29;
 
   logic         clk;
   logic         strobe;
@@ -157,12 +162,12 @@ module fourstate_tb;
     if (id < RESET_LOW) begin
       case (id % 3)
         KNOWN: return {phase_name(id / 3), ": control outputs known"};
-        CLOCK: return {phase_name(id / 3), ": ctl_clk and every gated clock known, ctl_phase marks ctl_clk"};
+        CLOCK: return {phase_name(id / 3), ": ctl_clk and every gated clock known, ctl_phase marks ctl_clk edges, which alternate but across the divider's restart"};
         default: return {phase_name(id / 3), ": stream and read data known while valid"};
       endcase
     end
     case (id)
-      RESET_LOW: return "power-on reset: ports closed and ctl_phase low at the end of the minimum reset";
+      RESET_LOW: return "power-on reset: streams and AXI4-Lite closed while the resets are sampled low";
       CAPABILITY_READ: return "traffic: CAPABILITY read in the first cycle after reset";
       BUDGET_WRITE: return "traffic: BUDGET write of 32 taken and read back";
       TRAFFIC_TILES: return "traffic: every tile and its header word out";
@@ -176,6 +181,9 @@ module fourstate_tb;
       CONTROL_TILES: return "control reset alone: every tile in flight out";
       RESET_GATES: return "power-on reset: lane and wavelet clock gates open while rst_n is sampled low";
       CORE_GATES: return "core reset alone: lane and wavelet clock gates open while rst_n is sampled low";
+      JOINT_AXI_LOW: return "power-on reset: AXI4-Lite ready and response valid 0 while s_axil_aresetn is low, from time zero";
+      CLOCK_SPACING: return "ctl_clk: no two known rising edges less than two clk periods apart";
+      CONTROL_EDGES: return "power-on reset: two known ctl_clk edges sample s_axil_aresetn low before its release";
       default: return "unnamed check";
     endcase
   endfunction
@@ -208,26 +216,56 @@ module fourstate_tb;
   // Record the resets as each clock samples them
   bit      core_low_now = 1'b0;
   bit      core_low_before = 1'b0;
-  bit      both_low_now = 1'b0;
-  bit      both_low_before = 1'b0;
   bit      control_low_now = 1'b0;
   bit      control_low_before = 1'b0;
   realtime clk_rise = 0.0;
   realtime ctl_rise = -1.0;
+
+  // Count the edges since the one that samples rst_n high. The divider's
+  // phase, and with it ctl_clk and ctl_phase, may be unknown until the
+  // first core reset ends, so they are judged from CLOCK_SETTLE edges after
+  // that one.
+  int since_release = -1;
+  bit clock_settled = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
     clk_rise = $realtime;
     core_low_before = core_low_now;
     core_low_now = !rst_n;
-    both_low_before = both_low_now;
-    both_low_now = !rst_n && !s_axil_aresetn;
+    if (core_low_before && !core_low_now)
+      since_release = 0;
+    else if (since_release >= 0 && since_release < 1000)
+      since_release++;
+    if (since_release >= CLOCK_SETTLE)
+      clock_settled = 1'b1;
   end
 
   always @(posedge ctl_clk) begin
     ctl_rise = $realtime;
     control_low_before = control_low_now;
     control_low_now = !s_axil_aresetn;
+  end
+
+  // Time the known rising edges of ctl_clk, and count those that sample
+  // s_axil_aresetn low. An unknown ctl_clk starts both afresh.
+  logic    ctl_clk_last = 1'bx;
+  realtime ctl_known_rise = -1.0;
+  int      control_low_edges = 0;
+
+  always @(ctl_clk) begin
+    if (ctl_clk === 1'b1 && ctl_clk_last === 1'b0) begin
+      if (ctl_known_rise >= 0.0)
+        expect_true(CLOCK_SPACING, $realtime - ctl_known_rise > 1.75 * PERIOD,
+                    $sformatf("rising edges %0.3f ns apart", $realtime - ctl_known_rise));
+      ctl_known_rise = $realtime;
+      if (s_axil_aresetn === 1'b0)
+        control_low_edges++;
+    end else if (ctl_clk !== 1'b0 && ctl_clk !== 1'b1) begin
+      ctl_known_rise = -1.0;
+      control_low_edges = 0;
+    end
+    ctl_clk_last = ctl_clk;
   end
 
   // Record the rising edges behind the lane and wavelet clock gates
@@ -256,6 +294,22 @@ module fourstate_tb;
       ctl_clk_unknown = 1'b1;
   end
 
+  // Check the AXI4-Lite ready and response valid outputs, which follow
+  // s_axil_aresetn low at once
+  function automatic void check_axi_low();
+    if (s_axil_aresetn === 1'b0)
+      expect_true(phase == POWER_ON ? JOINT_AXI_LOW : CONTROL_LOW,
+                  {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} === 5'b00000,
+                  $sformatf("s_axil_aresetn low: awready %b wready %b bvalid %b arready %b rvalid %b", s_axil_awready,
+                            s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+  endfunction
+
+  // Check them in the low half of each cycle too, after the inputs change
+  always @(negedge clk) begin
+    #(PERIOD / 4.0);
+    check_axi_low();
+  end
+
   // Count the output transfers
   int packets = 0;
   int header_words = 0;
@@ -279,7 +333,8 @@ module fourstate_tb;
       write_resp = (s_axil_bvalid === 1'b1) ? s_axil_bresp : 2'b00;
       read_resp = (s_axil_rvalid === 1'b1) ? s_axil_rresp : 2'b00;
       controls = {s_pix_tready, m_pay_tvalid, pay_last, m_hdr_tvalid, header_last, s_axil_awready, s_axil_wready,
-                  s_axil_bvalid, write_resp, s_axil_arready, s_axil_rvalid, read_resp, ctl_phase, scan_out};
+                  s_axil_bvalid, write_resp, s_axil_arready, s_axil_rvalid, read_resp,
+                  clock_settled ? ctl_phase : 1'b0, scan_out};
       expect_true(phase * 3 + KNOWN, (^controls) !== 1'bx,
                   $sformatf({"s_pix_tready %b m_pay_tvalid %b m_pay_tlast %b m_hdr_tvalid %b m_hdr_tlast %b ",
                              "awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b ",
@@ -298,17 +353,19 @@ module fourstate_tb;
       if (s_axil_rvalid === 1'b1 && (^s_axil_rdata) === 1'bx)
         fail(phase * 3 + DATA, $sformatf("read data %h", s_axil_rdata));
 
-      // ctl_clk rises on every clk edge while both resets are sampled
-      // asserted, then on every other edge, after a cycle with ctl_phase high
-      if (both_low_before)
-        expect_true(phase * 3 + CLOCK, !ctl_clk_unknown && ctl_rose && ctl_phase === 1'b0,
-                    $sformatf("in reset ctl_clk unknown %0d, rose %0d, ctl_phase %b", ctl_clk_unknown, ctl_rose,
-                              ctl_phase));
-      else
+      // ctl_clk rises exactly after a cycle with ctl_phase high, through
+      // every reset, and at every other edge. The divider's restart can skip
+      // one edge: none at the two edges after the one that samples rst_n
+      // high.
+      if (clock_settled)
         expect_true(phase * 3 + CLOCK,
-                    !ctl_clk_unknown && ctl_rose == (ctl_phase_before === 1'b1) && ctl_rose != ctl_rose_before,
-                    $sformatf("ctl_clk unknown %0d, rose %0d after ctl_phase %b, and %0d the edge before",
-                              ctl_clk_unknown, ctl_rose, ctl_phase_before, ctl_rose_before));
+                    !ctl_clk_unknown && (ctl_clk === 1'b0 || ctl_clk === 1'b1) &&
+                    (ctl_phase === 1'b0 || ctl_phase === 1'b1) && ctl_rose == (ctl_phase_before === 1'b1) &&
+                    !(ctl_rose && ctl_rose_before) && (ctl_rose != ctl_rose_before || since_release == 2),
+                    $sformatf({"ctl_clk %b, unknown since the last cycle %0d, rose %0d after ctl_phase %b, %0d the ",
+                               "edge before, %0d edges after rst_n was sampled high; ctl_phase %b"},
+                              ctl_clk, ctl_clk_unknown, ctl_rose, ctl_phase_before, ctl_rose_before, since_release,
+                              ctl_phase));
       if (gated_clock_unknown)
         fail(phase * 3 + CLOCK, {"unknown gated clock at ", gated_clock_name});
 
@@ -335,6 +392,8 @@ module fourstate_tb;
                     $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b", s_axil_awready,
                               s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
     end
+    check_axi_low();
+
     ctl_rose_before = ctl_rose;
     ctl_phase_before = ctl_phase;
     ctl_clk_unknown = 1'b0;
@@ -492,17 +551,34 @@ module fourstate_tb;
     logic [1:0] resp;
     bit done;
 
-    // Both resets from time zero, for exactly the minimum of four clk cycles.
-    // Checking starts after the fourth edge that samples both low, so the
-    // first value checked is the one that this edge loads.
-    $display("fourstate: both resets for 4 cycles");
+    // Both resets from time zero, rst_n for exactly the minimum of four clk
+    // cycles and s_axil_aresetn for the minimum of 8 more. Checking starts
+    // after the fourth edge that samples both low, so the first value checked
+    // is the one that this edge loads.
+    $display("fourstate: both resets for 4 cycles, s_axil_aresetn for %0d more", CONTROL_LAG);
+
+    // Check the AXI4-Lite outputs before the first clock edge too. A register
+    // behind them would be unknown here, and a later edge of ctl_clk from
+    // unknown to known would clear it in simulation only.
+    #(PERIOD / 4.0);
+    expect_true(JOINT_AXI_LOW, {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} === 5'b00000,
+                $sformatf("before the first edge: awready %b wready %b bvalid %b arready %b rvalid %b", s_axil_awready,
+                          s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
     repeat (4) @(posedge clk);
     checking = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    repeat (CONTROL_LAG - 1) @(negedge clk);
+    wait_phase();
+    expect_true(CONTROL_EDGES, control_low_edges >= 2,
+                $sformatf("%0d known ctl_clk edges with s_axil_aresetn low", control_low_edges));
     s_axil_aresetn = 1'b1;
+    $display("cycle %0d: s_axil_aresetn released after %0d known ctl_clk edges sampled it low", cycle,
+             control_low_edges);
 
-    // First access right after the reset
+    // First access in the first ctl_clk cycle after the control reset ends,
+    // which begins at the edge after the one that samples it high
+    wait_phase();
     axi_read(ADDR_CAPABILITY, data, resp, done);
     expect_true(CAPABILITY_READ, done && data === 32'h00600834 && resp === OKAY,
                 $sformatf("done %0d, data %h resp %b", done, data, resp));
