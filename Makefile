@@ -155,10 +155,11 @@ vt-share:
 	$(PIN) $(OPENROAD) -no_splash -exit -python $(PROJECT)/flow/vt_share.py \
 		--database $(RESULTS)/$(VT_STAGE).odb --max-percent $(VT_LIMIT)
 
-# Utilization with the macros counted
+# Utilization with the macros counted, and the density of each lane's channel
 UTILIZATION_STAGE ?= 6_final
 UTILIZATION_LIMIT ?= 100
 utilization:
+	FBC_HALO="$$($(ORFS) print-FBC_HALO | sed 's/^[A-Z_]*: //')" \
 	$(PIN) $(OPENROAD) -no_splash -exit -python $(PROJECT)/flow/utilization.py \
 		--database $(RESULTS)/$(UTILIZATION_STAGE).odb --max-percent $(UTILIZATION_LIMIT)
 

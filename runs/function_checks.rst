@@ -59,3 +59,44 @@ which is the lost switch cycle of design review finding DR-2. The workload
 run's exact cycle counts fail on it.
 
 Not run here: gate-level simulation, which needs the final netlist.
+
+After the reset and malformed-tile changes (commit ee29eb8)
+------------------------------------------------------------
+
+``signoff run signoff/paulownia_fbc.toml --only design,bench,coverage,mutants``
+on the RTL of commit ee29eb8, which numbers malformed tiles, holds the
+AXI4-Lite ready and valid outputs low from ``s_axil_aresetn`` and lets the
+divider run through every reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Bar
+     - Result
+   * - bench, 12 runs
+     - every run BENCH PASS
+     - 12 of 12, 0.59 s of simulation in all
+   * - lines covered
+     - 90%
+     - 100.0%
+   * - branches covered
+     - 90%
+     - 99.6%
+   * - mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 20 of 20
+
+The survivors are the same two as above. ``make fourstate`` passed its 29
+checks. The new bench checks were each run once against RTL copies with one
+fault (the AXI4-Lite outputs not held by the reset, the divider's gate held
+open, no phase restart, ``ctl_phase`` inverted, drops not numbered, a window
+check weakened from 8 to 1 numbers of room) and failed on every one. Those
+copies were made outside the repository and are not kept. The divider's
+gate held open is caught in the main bench only by the AXI4-Lite protocol
+checks, since the bench sees no internal clock; the four-state simulation
+checks the ``ctl_clk`` edge spacing inside the block.
