@@ -27,7 +27,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
 .PHONY: all flow kit stage-check synth floorplan global-place place check-floorplan check-withdrawn \
-	cts grt route final gds layout views clock-report timing-report route-drc vt-share utilization \
+	cts grt route eco final gds layout views clock-report timing-report route-drc vt-share utilization \
 	layout-checks \
 	signoff-early fourstate scan-shift picture signoff ci times clean-flow clean
 
@@ -84,8 +84,20 @@ route: grt
 	$(ORFS) route
 	@$(STAGES) record route
 
+# Timing ECO on the routed layout: hold buffers where the extracted layout,
+# one corner a session, misses the margin, then a detailed route of the
+# changed nets. It always starts from the router's database.
+eco: route
+	@if [ -f $(RESULTS)/5_4_eco.odb ]; then \
+	  echo "5_4_eco.odb is current"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  test -f $(RESULTS)/5_4_eco.odb || { echo "eco: no 5_4_eco.odb, see $(LOGS)/5_4_eco.log"; exit 1; }; \
+	fi
+	@$(STAGES) record eco
+
 # Density fill and the final report on extracted parasitics
-final: route
+final: eco
 	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc
 	@$(STAGES) record final
 

@@ -127,6 +127,12 @@ export FBC_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 # Detailed route, antennas and fill
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
+# Timing ECO after detailed route, on extracted parasitics with each corner
+# measured alone: hold to 5 ps, which sign-off's own extraction has stayed
+# within
+export FBC_ECO_TCL = $(FLOW_DIR)/eco.tcl
+export FBC_ECO_HOLD_MARGIN = 5
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -242,9 +242,11 @@ estimate_parasitics -placement
 # Delay the port registers that are more than FBC_PORT_WINDOW ps ahead of
 # their clock's mean, once the repair's buffers are placed, by a buffer on
 # their clock pins, one leaf net at a time. The tree builder balances all
-# sinks alike and ignores latency set on pins. Late ones are only counted:
-# moving them up a level or onto a leaf buffer of their own made them later
-# still, and the tree's cluster diameter keeps them in the window.
+# sinks alike and ignores latency set on pins. Moving late ones up a level
+# or onto a leaf buffer of their own made them later still. Their leaf
+# buffers are instead given the root's stronger master once they are more
+# than half the window late, because routing made the packer's east-edge
+# output registers about 6 ps later than this estimate.
 set measured [fbc_measure "after repair"]
 set window $::env(FBC_PORT_WINDOW)
 set clock_pins {}
@@ -253,15 +255,24 @@ foreach pin [all_registers -clock_pins] {
 }
 set early {}
 set late {}
+set late_leaves {}
 dict for {name entry} [dict get $measured port] {
   lassign $entry clock offset
   set pin [dict get $clock_pins $name]
   if {$offset < -$window} {
     dict lappend early [$pin net] $pin
-  } elseif {$offset > $window} {
+  } elseif {$offset > $window / 2.0} {
     lappend late [get_full_name $pin]
+    set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getMTerm] getMaster] eq [[ord::get_db] findMaster $::env(FBC_CLOCK_BUFFERS)]} {
+      dict set late_leaves [[$driver getInst] getName] 1
+    }
   }
 }
+foreach name [dict keys $late_leaves] {
+  replace_cell [get_cells $name] $::env(FBC_CLOCK_ROOT_BUFFER)
+}
+puts "clock tree: [dict size $late_leaves] leaf buffers of [llength $late] late port registers given $::env(FBC_CLOCK_ROOT_BUFFER)"
 
 # Name each buffer, since insert_buffer crashes when it makes up a name
 set delays 0
@@ -270,7 +281,7 @@ dict for {net pins} $early {
   insert_buffer -buffer_cell $::env(FBC_DELAY_CELL) -net $net -load_pins $pins \
     -buffer_name $name -net_name ${name}_net
 }
-puts "clock tree: delayed [llength [concat {*}[dict values $early]]] early port registers on [dict size $early] leaf nets, [llength $late] are late"
+puts "clock tree: delayed [llength [concat {*}[dict values $early]]] early port registers on [dict size $early] leaf nets"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

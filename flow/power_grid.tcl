@@ -17,9 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh on M8 and M9. Each M8 pair lies in the gap between two M6 pairs
-# (which span 0.369 to 1.041 um of every 5.4 um), so that the via stacks from
-# M5 up to M8 land clear of the M6 straps. Offsets are stripe centres.
+# Straps on M7, and the mesh on M8 and M9. A via stack from the M5 straps
+# straight to M8 would leave M6 and M7 landing pads as tall as an M8 strap,
+# and the deck allows M6 at most 0.64 um across (M6.W.2), so each layer
+# joins only the next one up. The M7 straps take about a tenth of M7's
+# tracks, which the signals barely use.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.105
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
@@ -28,7 +31,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid over the banks and the header SRAM: their supply pins are M4

@@ -13,7 +13,7 @@ import time
 
 import yaml
 
-STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "final")
+STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "eco", "final")
 
 # Files of each stage in the results, logs and reports folders
 OUTPUTS = {
@@ -23,6 +23,7 @@ OUTPUTS = {
     "cts": ("4_*",),
     "grt": ("5_1_*", "route.guide", "updated_clks.sdc", "output_guide.mod", "congestion*"),
     "route": ("5_2_*", "5_3_*", "5_route*", "maze.log", "drt_*"),
+    "eco": ("5_4_*", "congestion_eco*"),
     "final": ("6_*",),
 }
 
@@ -44,6 +45,8 @@ OWN_VARIABLES = {
     "FBC_DELAY_CELL": "cts",
     "FBC_HOLD_MARGIN": "cts",
     "FBC_LAYER_ADJUSTMENTS": "grt",
+    "FBC_ECO_TCL": "eco",
+    "FBC_ECO_HOLD_MARGIN": "eco",
 }
 
 # Files that a hook or a constraint file reads by itself

@@ -41,6 +41,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# A header is at most 64 bytes, so bit 7 of every header byte is 0. The
+# queue keeps the frame end flag in bit 63 of each stored word, and the
+# output register drives m_hdr_tdata[63] with 0 in its place.
+[[allow]]
+what = "constant_output"
+names = ["m_hdr_tdata[63]"]
+reason = "bit 7 of the eighth header byte; headers are at most 64"
+
+# The control slave answers only OKAY (00) and SLVERR (10)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "OKAY and SLVERR both have bit 0 clear; EXOKAY and DECERR are never sent"
+
 # A context that ends a tile must start the next one at its very next turn
 # (DR-2), and the workload run's exact cycle counts must show a lost turn
 [[fault]]

@@ -72,6 +72,9 @@ signs the block off.
 |---|---|
 | `make ci` | The test command: model tests, case regeneration, sign-off's lock, design, bench and mutants checks, the four-state simulation, the flow through placement with its checks, and sign-off's early check on the placed database. It ends with `ci: N passed, M failed`. |
 | `make flow` | Kit copy, synthesis, floorplan, placement, the floorplan and scan check, and the withdrawn-shape check |
+| `make gds views` | Every stage to the GDS, and the hand-off views (netlist, SDC by mode, LEF, Liberty and SPEF for each corner) in `build/views/` |
+| `make signoff` | Every stage to GDS and the views, the project's own checks (router violations, scan shift on the final netlist, four-state simulation, withdrawn shape on every build output and the GDS, clock insertion, skew and port registers, SLVT share, utilization with the lanes' channel density), then the whole `signoff run`, whose verdict is the last line |
+| `make timing-report` | Setup and hold of the final layout in each mode at each corner, one corner a session |
 | `make scan-shift` | Shifts a pattern through all 16 chains of the placed netlist |
 | `make fourstate` | The four-state reset simulation |
 | `make picture` | Writes `doc/layout.png` from the latest database |
