@@ -128,10 +128,9 @@ export FBC_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Timing ECO after detailed route, on extracted parasitics with each corner
-# measured alone: hold to 5 ps, which sign-off's own extraction has stayed
-# within
+# measured alone: hold buffers only where hold is negative
 export FBC_ECO_TCL = $(FLOW_DIR)/eco.tcl
-export FBC_ECO_HOLD_MARGIN = 5
+export FBC_ECO_HOLD_MARGIN = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

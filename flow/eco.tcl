@@ -5,13 +5,22 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set margin $::env(FBC_ECO_HOLD_MARGIN)
 
-# Extract the routed wires, and keep a copy of the layout for the sessions
-# that measure one corner each
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires in a session of their own, from a copy of the
+# layout. Extraction drops the router's patches from the wires it reads,
+# and a detailed route of this session after it stopped with a crash.
 set scratch $::env(RESULTS_DIR)/5_4_eco_scratch
 write_db $scratch.odb
-write_spef $scratch.spef
+set extraction [open $scratch.tcl w]
+puts $extraction "read_db $scratch.odb"
+puts $extraction "define_process_corner -ext_model_index 0 X"
+puts $extraction "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extraction "write_spef $scratch.spef"
+close $extraction
+file delete $scratch.spef
+catch {exec openroad -no_splash -exit -threads $::env(NUM_CORES) $scratch.tcl > $scratch.log 2>@1}
+if {![file exists $scratch.spef]} {
+  utl::error FLW 972 "the extraction for the ECO failed, see $scratch.log"
+}
 
 # Measure one mode at one corner in a session of its own, since with both
 # corners loaded the arrivals on ctl_clk and behind the clock gates come out
@@ -57,6 +66,67 @@ set holds [eco_worst min fast $::env(FAST_LIB_FILES) $margin]
 set setups [eco_worst max slow $::env(SLOW_LIB_FILES) 200]
 puts "eco: [dict size $holds] endpoints below $margin ps of hold at the fast corner"
 
+# Find a pin by the full name that the timer prints. Flat instance names
+# keep escaped brackets and slashes in the database, so sta::find_pin misses
+# many of them; the instances are looked up by their printed names instead.
+proc fbc_find_pin {instances name} {
+  set split [string last / $name]
+  if {$split < 0} {
+    return NULL
+  }
+  set instance [string range $name 0 [expr {$split - 1}]]
+  if {![dict exists $instances $instance]} {
+    return NULL
+  }
+  return [[dict get $instances $instance] find_pin [string range $name [expr {$split + 1}] end]]
+}
+set instances {}
+foreach inst [get_cells *] {
+  dict set instances [get_full_name $inst] $inst
+}
+
+# Swap the driver of each net over its slew limit at the slow corner from
+# LVT to SLVT. The two masters have one footprint and one set of pin shapes,
+# so nothing moves and no wire changes. The slews are read from the
+# extracted parasitics; reading a SPEF only annotates the timer.
+read_spef -corner slow $scratch.spef
+read_spef -corner fast $scratch.spef
+set slews $::env(RESULTS_DIR)/5_4_eco_slews.rpt
+report_check_types -max_slew -violators -no_line_splits -digits 4 > $slews
+set handle [open $slews]
+set drivers {}
+foreach line [split [read $handle] \n] {
+  if {[llength $line] >= 4 && [string match "*VIOLATED*" $line]} {
+    set pin [fbc_find_pin $instances [lindex $line 0]]
+    if {$pin ne "NULL"} {
+      set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+}
+close $handle
+set swapped 0
+dict for {name inst} $drivers {
+  set master [$inst getMaster]
+  set faster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$master getName]]]
+  if {$faster ne "NULL" && $faster ne $master && [$faster getWidth] == [$master getWidth]} {
+    $inst swapMaster $faster
+    incr swapped
+  }
+}
+puts "eco: [dict size $drivers] drivers of nets over their slew limit, $swapped swapped to SLVT"
+
+# Pass the layout through with only those swaps when no hold needs a buffer
+if {![dict size $holds]} {
+  file delete $scratch.odb $scratch.spef $scratch.tcl
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "eco: no hold buffer needed, placement and wires unchanged"
+  exit
+}
+
 # Delay each such data input by a chain of FBC_DELAY_CELL, as long as the
 # setup slack at the slow corner allows: 10 ps a buffer fast, 30 ps slow
 remove_fillers
@@ -64,6 +134,7 @@ global_route -start_incremental
 set touched {}
 set inserted 0
 set short 0
+set unfound 0
 dict for {name slack} $holds {
   set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
   set needed [expr {int(ceil(($margin - $slack) / 10.0))}]
@@ -72,26 +143,38 @@ dict for {name slack} $holds {
   if {$count < $needed} {
     incr short
   }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [$pin is_top_level_port]} {
+  set pin [fbc_find_pin $instances $name]
+  if {$pin eq "NULL"} {
+    incr unfound
     continue
   }
   for {set step 0} {$step < $count} {incr step} {
     set net [$pin net]
-    lappend touched [get_full_name $net]
+    lappend touched [sta::sta_to_db_net $net]
     set buffer eco_hold_[incr inserted]
     insert_buffer -buffer_cell $::env(FBC_DELAY_CELL) -net $net -load_pins $pin \
       -buffer_name $buffer -net_name ${buffer}_net
-    lappend touched ${buffer}_net
+    lappend touched [$block findNet ${buffer}_net]
   }
 }
-puts "eco: $inserted buffers, $short endpoints held back by setup"
+puts "eco: $inserted buffers, $short endpoints held back by setup, $unfound ports or names not found"
 
-# Place the new buffers, then route again every net whose pins changed
+# Place the new buffers with every other cell locked, since a cell that
+# moves under its wires leaves spacing violations that the router does not
+# clear, then route again every net whose pins changed
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
+foreach net [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -99,7 +182,7 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {$inserted} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -verbose 1
 }
 
 # Fill the rows again and connect the new cells' supplies
@@ -118,6 +201,6 @@ puts "eco: $violations router violations left"
 if {$violations} {
   utl::error FLW 971 "the ECO route left $violations violations"
 }
-file delete $scratch.odb $scratch.spef
+file delete $scratch.odb $scratch.spef $scratch.tcl
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

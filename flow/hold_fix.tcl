@@ -34,6 +34,25 @@ proc fbc_hold_measure {} {
     [expr {[dict exists $slow max] ? [dict get $slow max] : {}}]]
 }
 
+# Find a pin by the full name that the timer prints. Flat instance names
+# keep escaped brackets and slashes in the database, so sta::find_pin misses
+# many of them; the instances are looked up by their printed names instead.
+proc fbc_find_pin {instances name} {
+  set split [string last / $name]
+  if {$split < 0} {
+    return NULL
+  }
+  set instance [string range $name 0 [expr {$split - 1}]]
+  if {![dict exists $instances $instance]} {
+    return NULL
+  }
+  return [[dict get $instances $instance] find_pin [string range $name [expr {$split + 1}] end]]
+}
+set instances {}
+foreach inst [get_cells *] {
+  dict set instances [get_full_name $inst] $inst
+}
+
 # Delay each data input whose hold slack at the fast corner is below the
 # margin by a chain of FBC_DELAY_CELL, as long as the setup slack at the slow
 # corner stays above the margin. The per-buffer delays are those of a BUFx2
@@ -41,6 +60,7 @@ proc fbc_hold_measure {} {
 lassign [fbc_hold_measure] holds setups
 set inserted 0
 set short 0
+set unfound 0
 global_route -start_incremental
 dict for {name slack} $holds {
   set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
@@ -50,8 +70,9 @@ dict for {name slack} $holds {
   if {$count < $needed} {
     incr short
   }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [$pin is_top_level_port]} {
+  set pin [fbc_find_pin $instances $name]
+  if {$pin eq "NULL"} {
+    incr unfound
     continue
   }
   for {set step 0} {$step < $count} {incr step} {
@@ -62,7 +83,7 @@ dict for {name slack} $holds {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fix.rpt
-puts "hold repair: [dict size $holds] endpoints below $::env(FBC_HOLD_MARGIN) ps at the fast corner alone, $inserted buffers, $short held back by setup"
+puts "hold repair: [dict size $holds] endpoints below $::env(FBC_HOLD_MARGIN) ps at the fast corner alone, $inserted buffers, $short held back by setup, $unfound ports or names not found"
 
 # Report what is left at each corner alone
 lassign [fbc_hold_measure] holds setups

@@ -272,6 +272,7 @@ dict for {name entry} [dict get $measured port] {
 foreach name [dict keys $late_leaves] {
   replace_cell [get_cells $name] $::env(FBC_CLOCK_ROOT_BUFFER)
 }
+estimate_parasitics -placement
 puts "clock tree: [dict size $late_leaves] leaf buffers of [llength $late] late port registers given $::env(FBC_CLOCK_ROOT_BUFFER)"
 
 # Name each buffer, since insert_buffer crashes when it makes up a name
