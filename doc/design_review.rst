@@ -69,8 +69,9 @@ test or run that covers it, or says that it is still open.
        ``rst_n`` stays low for at least four cycles.
      - The four-state simulation checks that every gate passes each clock
        edge while its reset is asserted, and fails when a lane's gate
-       leaves the reset out. Sign-off's gate simulation from random starts
-       has not run yet.
+       leaves the reset out. Sign-off's gate simulation, every bench run on
+       the synthesized and the final netlist from three random starts and
+       from all ones, passed (runs/frozen_layout.rst).
    * - DR-6
      - At the edge that samples ``rst_n`` low, ``s_pix_tready`` and the
        output valids were computed from the old value, so one transfer
@@ -99,8 +100,10 @@ test or run that covers it, or says that it is still open.
        adder map, and the remaining budget kept in the context state.
      - Placed timing at the slow corner meets with +127.7 ps, the decision
        loop's worst path at +440.9 ps, with no SLVT cell
-       (runs/placement_850.rst). The SLVT share and insertion delay after
-       the tree are still open.
+       (runs/placement_850.rst). On the routed layout sign-off's worst
+       setup slack is +84.1 ps at SS, SLVT cells are 1.3% of all cells,
+       and ``clk``'s insertion delay is 277.7 ps (runs/frozen_layout.rst,
+       second pass).
    * - DR-9
      - With the kit's row halo a 15 um channel has 308 um2 of rows, and the
        bank mux, read register, decision and about five hold buffers on
@@ -108,9 +111,11 @@ test or run that covers it, or says that it is still open.
      - serious
      - 20 um channels, lane rows starting further west.
      - The floorplan check in CI holds the 20 um channels and keeps cells
-       out of the halos. Global route ended without overflow
-       (runs/clock_tree.rst). Channel density and displacement are still
-       open.
+       out of the halos. On the routed layout the channels hold 52.3% to
+       67.7% of their area outside the halos in cells, hold buffers
+       included. Detailed placement moved cells 0.2 um on average and
+       17.1 um at most, and global route ended without overflow, M2 at
+       59% of its adjusted capacity (runs/frozen_layout.rst).
    * - DR-10
      - The 64x64 bank's Liberty puts about 1.3 pJ on each clock edge of
        both ports, about 4.6 mW a bank at 850 MHz, and sign-off adds the
@@ -119,8 +124,11 @@ test or run that covers it, or says that it is still open.
      - The kit setup script's run-time copies of both macro Liberty views
        drop the placeholder internal power.
      - The kit setup script removes the placeholder power, and the flow
-       reads the copies. The sign-off power report per macro instance and
-       the IR result are still open.
+       reads the copies. Sign-off's power report gives each bank 1.0 mW
+       plus 2.4 to 4.2 uW of pin switching and the header SRAM 0.6 mW plus
+       0.2 uW, 6.62 mW of macro power in 29.4 mW. The static IR drop is
+       5.7 mV (0.81%) on the grid through M7 straps, within the 2% limit
+       (runs/frozen_layout.rst, second pass).
    * - DR-11
      - With the clock root beside the west input registers and the mean
        arrival weighted east, the west port registers can sit about 55 ps
@@ -130,8 +138,12 @@ test or run that covers it, or says that it is still open.
        arrival.
      - The skew script after the tree puts the worst port register of
        ``clk`` 21.4 ps from the mean arrival at the slow corner
-       (runs/clock_tree.rst). Sign-off's clocks check on the routed layout
-       is still open.
+       (runs/clock_tree.rst). On the first routed layout eleven packer
+       output registers at the east edge came out 25.1 to 26.8 ps late.
+       The tree script now gives the leaf buffers of late port registers a
+       stronger master, and on the second routed layout the worst port
+       register is 23.5 ps from the mean at SS and 23.2 ps at FF
+       (``make clock-report``). Sign-off's clocks check passed on both.
    * - DR-12
      - Both resets low at power-on. If the divider's phase is held during
        the joint reset with the gate closed, ``ctl_clk`` never samples the

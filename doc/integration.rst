@@ -182,9 +182,9 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at
 a 10.8 um pitch for each net. Connect your grid to them on M9. Under them the
-block has M8 straps at the same pitch, M5 and M6 straps at a 5.4 um pitch,
-and rails on M1 and M2. The M8 straps lie between the M6 pairs, so that the
-via stacks from M5 to M8 clear the M6 straps. The banks and the header SRAM
+block has M8 straps at the same pitch, M7 straps of 0.544 um at 10.8 um, M5
+and M6 straps at a 5.4 um pitch, and rails on M1 and M2. Each layer joins
+only the next one up. The banks and the header SRAM
 have their own M5 straps at 2.16 um, which pick up their M4 supply bars.
 
 Static IR drop within the block must stay within 2% of the supply on each

@@ -504,7 +504,8 @@ these figures.
 
 Every macro has a keep-out halo. Signals route on M1 to M7. The power grid
 has rails on M1 and M2, straps on M5 and M6 with a macro grid over the
-banks, and a mesh on M8 and M9 that carries the block's supply pins.
+banks, M7 straps every 10.8 um, and a mesh on M8 and M9 that carries the
+block's supply pins. Each layer joins only the next one up.
 
 Power
 -----

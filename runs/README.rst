@@ -81,4 +81,23 @@ Each row is one run that decided something. Figures are at the slow corner
      - 28,467 after the first pass
      - core 173.5 x 106.9
 
+   * - First full pass, frozen RTL (frozen_layout.rst)
+     - ee29eb8
+     - GDS and the whole sign-off run
+     - +84.0
+     - 0
+     - +1.0
+     - 0
+     - 0 router, 163 deck (M6.W.2, V7.M7.EN.1)
+     - 57.4% of the core
+   * - Second full pass, grid through M7 straps (frozen_layout.rst)
+     - 5dcfa2b
+     - GDS, ECO and the whole sign-off run
+     - +84.1
+     - 0
+     - +2.7
+     - 0
+     - 0 router, 0 deck
+     - 57.3% of the core
+
 The function checks are recorded in function_checks.rst.

@@ -165,3 +165,102 @@ half the window late are given the root's BUFx16f master (for DR-11), and
 a timing ECO after detailed route (``make eco``, ``flow/eco.tcl``) adds
 hold buffers where the extracted layout, measured one corner a session,
 has less than 5 ps of hold, since sign-off's worst hold here was +1.0 ps.
+
+Second full pass (commit 5dcfa2b)
+---------------------------------
+
+``make signoff`` again, from the floorplan with the synthesis kept, after
+the grid change. The first attempt stopped in the tree stage with
+``[ERROR EST-0104] inconsistent parasitics state``: ``insert_buffer`` for
+the early port registers ran on parasitics that the leaf-buffer swap had
+invalidated. The script now estimates them again after the swap.
+
+The hold repair after global route had skipped every endpoint whose
+instance name holds brackets: ``sta::find_pin`` does not find the printed
+name of a flat instance whose database name keeps escaped brackets and
+slashes (``g_lane\[1\].u_lane/u_queue\/entry_nibble\[1\]\[0\]...``). It
+now looks instances up by their printed names, and reports any name it
+cannot place::
+
+    clock tree: 10 leaf buffers of 80 late port registers given BUFx16f_ASAP7_75t_SL
+    clock tree with port registers balanced: clk at slow: 11003 sinks, insertion 307.3 ps (late 333.5), skew 57.3 ps, mean 275.6 ps, worst port register +20.4 ps
+    hold repair: 119 endpoints below 10 ps at the fast corner alone, 137 buffers, 0 held back by setup, 0 ports or names not found
+    hold repair: 1 endpoints left below 10 ps, worst 0.0 ps
+    global route: no overflow
+    global route: worst max slack at slow: 3.9 ps
+
+Detailed route again converged to no violation, in 60 minutes. The ECO
+stage found no negative hold at the fast corner (``eco: 0 endpoints below
+0 ps of hold``) and passed the layout through.
+
+The project's own checks all passed: router violations 0, scan shift
+through all 16 chains of the final netlist (34 checks), the four-state
+simulation, the withdrawn shape (the GDS of 82,872,142 bytes included),
+SLVT 1.3% of 57,963 cells, utilization 57.3% with the channels at 64.5%,
+52.3% and 67.7%, and the clocks::
+
+    clocks: clk at slow: 11003 sinks, insertion 277.7 ps (late 302.2), skew 53.2 ps, mean 252.4 ps, worst port register +23.5 ps
+    clocks: ctl_clk at slow: 46 sinks, insertion 258.8 ps (late 280.1), skew 5.3 ps, mean 255.8 ps, worst port register +2.9 ps
+    clocks: clk at fast: 11003 sinks, insertion 193.6 ps (late 209.1), skew 43.0 ps, mean 170.4 ps, worst port register +23.2 ps
+
+The whole sign-off run: 28 checks passed, drc among them (0 markers on
+the judged rules), four not applicable, and two failed::
+
+    FAIL  electrical   11 of 13 items passed, 146 s
+            fail slew/func/SS: 4 pins over; worst u_packer/_2551_/B 0.3448 ns (at most 0.32), u_packer/place5172/A 0.3448 ns (at most 0.32)
+            fail slew/shift/SS: 4 pins over; worst u_packer/_2551_/B 0.3448 ns (at most 0.32), u_packer/place5172/A 0.3448 ns (at most 0.32)
+    ERROR record       0 of 1 items passed, 0 s
+
+Figures: setup +84.1 ps, hold +2.7 ps, skew 51.5 ps, port skew 23.5 ps,
+clock slew 28.4 ps, power 29.4 mW (clock 8.1 mW, macros 6.6 mW), IR drop
+5.7 mV (0.81%), 343,581 um of signal wire with 136 um on M7.
+
+The four pins are the loads of one packer net whose driver was sized at
+placement. The ECO stage now reads the extracted slews and swaps the
+driver of each net over its limit from LVT to SLVT, whose master has the
+same footprint and pin shapes, so no cell moves and no wire changes.
+
+ECO buffer path, tried on the first pass's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's hold-buffer path, which the second pass did not need, was tried
+on a copy of the first pass's routed database in a variant of its own. Its
+first form extracted the wires in the editing session, and its detailed
+route stopped with a segmentation fault after the first pass, having
+printed ``Error2: bp.y() >= ep.y()`` for degenerate wire segments.
+Extraction now runs in a session of its own. The second try found the one
+hold miss (-2.5 ps) by name and inserted one buffer, but the legalization
+moved neighbouring cells under their wires, and the router left 453 and
+then 452 spacing markers on M1 and M2 after two passes (36 minutes on 3
+cores), so it was stopped. The stage now locks every placed cell around
+the legalization, so that only the new buffers move. That form has not
+been run yet, so the buffer path is unproven; the slew swap and the pass
+through are the paths that the signed layout went through.
+
+Slew ECO and the sign-off run on it
+-----------------------------------
+
+``make signoff`` once more: the stage check kept every stage through the
+detailed route and redid the ECO and the final stage. The ECO read the
+same four pins from the extracted slews as sign-off had, and swapped their
+one driver::
+
+    u_packer/_2551_/B                     320.0000  344.8483  -24.8483 (VIOLATED)
+    eco: 0 endpoints below 0 ps of hold at the fast corner
+    eco: 1 drivers of nets over their slew limit, 1 swapped to SLVT
+    eco: no hold buffer needed, placement and wires unchanged
+
+The project's seven own checks passed again, and the whole sign-off run
+gave 29 passed, four not applicable (rebuilt, frozen, antenna, levels) and
+one failed, ``record``, since ``runs/signoff.csv`` had no row yet. The
+electrical check now passes, and the other figures are unchanged: setup
++84.1 ps, hold +2.7 ps, power 29.4 mW. ``signoff run --record`` then wrote
+``runs/signoff.csv`` from this layout.
+
+The withdrawn-shape check's new GDS part was seen to fail once: on a
+results folder whose ``6_final.gds`` held the name ``fakeregfile_128x64``
+it printed ``FAIL  build output .../6_final.gds names fakeregfile_128x64``.
+
+Not run on this layout: the own ``make timing-report`` (its ``shift`` hold
+figures are wrong for ``ctl_clk`` registers, see above), and the ECO's
+hold-buffer path.

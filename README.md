@@ -9,38 +9,43 @@ flat block, `paulownia_fbc`, in ASAP7 at 850 MHz, with three coder lanes, six
 1R1W 64x64 register files for the lanes' tile slots and a single-port 256x64
 SRAM for the length headers.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design (`make picture` on `3_place.odb`): the
+The picture is the routed design (`make picture` on `6_final.odb`): the
 wavelet and assembler in the west third, lanes 0 and 1 along the north edge
 and lane 2 along the south edge, each lane's two banks facing each other
 across a 20 um channel, and the header SRAM at the east edge.
 
+The RTL is frozen at commit `ee29eb8`, with the outline that its first
+synthesis gave: a die of 178.038 x 111.240 um and a core of 173.718 x
+106.920 um (1.62:1) at 54.0% utilization with the macros. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Figures come from the runs listed in [runs/](runs/README.rst), each naming
-its commit. Nothing here is signed off yet. The block has been placed and
-globally routed, and sign-off has run only its function checks, its early
-check and the DR-2 fault.
+its commit; the layout figures are from the full pass of commit `5dcfa2b`
+with its ECO (runs/frozen_layout.rst). The whole `signoff run signoff/paulownia_fbc.toml` on that layout passed 29 checks and failed only `record` before `runs/signoff.csv` was recorded from it; the verdict of the recording run is in runs/frozen_layout.rst.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 850 MHz (1176 ps) | placed, ideal clocks: WNS +127.7 ps at SS in `func` | placement, `1dc2a02` |
-| Hold at FF | >= 0 | -8.9 ps before the clock tree and hold repair | placement, `1dc2a02` |
-| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals, `1dc2a02` |
-| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals, `1dc2a02` |
-| Cells | about 50,000 | 49,103 logic cells, 53,024 in all (sign-off's size check) | synthesis, `1dc2a02` |
-| Core | 1.6:1, 54% with macros | 173.5 x 106.9 um (1.62:1), 53.98% | floorplan, `1dc2a02` |
-| SLVT share | at most 35% | 0% at placement | placement, `1dc2a02` |
-| Scan | 16 chains | 16 chains of 689 to 690 flops, shift simulated | placement, `1dc2a02` |
-| Bench | every tile equal to the model | 12 of 12 runs pass | sign-off bench, `1dc2a02` |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage, `1dc2a02` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, `1dc2a02` |
-| Insertion delay, skew | 350 ps (`clk`), 420 ps (`ctl_clk`), 80 ps | 283.6 ps, 258.5 ps, 41.4 ps at SS after the tree (placement parasitics) | clock tree, `3338519` |
-| Port registers against the mean arrival | 25 ps | 21.4 ps | clock tree, `3338519` |
-| Global route | no overflow | no overflow; setup +51.9 ps at SS, hold -69.7 ps at FF | global route, `3338519` |
-| Static IR drop | 2% per rail | not run yet | |
-| Signals on M1 to M7, power on M8 and M9 | | set in the flow, not routed yet | |
+| Clock `clk` | 850 MHz (1176 ps) | setup slack +84.1 ps, worst over modes and corners (sign-off) | full pass, `5dcfa2b` |
+| Hold | >= 0 at every corner | +2.7 ps worst (sign-off) | full pass, `5dcfa2b` |
+| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals, `5dcfa2b` |
+| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals, `5dcfa2b` |
+| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 57,963 placed | sign-off size and placement, `5dcfa2b` |
+| Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.0% at the floorplan, 57.3% routed | floorplan and sign-off, `5dcfa2b` |
+| SLVT share | at most 35% | 1.3% | `make vt-share`, `5dcfa2b` |
+| Scan | 16 chains | 16 chains of 690 to 691 flops, shift simulated on the final netlist | `make scan-shift`, `5dcfa2b` |
+| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 277.7 ps, 258.8 ps at SS (extracted) | `make clock-report`, `5dcfa2b` |
+| Skew | 80 ps | 53.2 ps (own script), 51.5 ps (sign-off) | `make clock-report`, sign-off, `5dcfa2b` |
+| Port registers against the mean arrival | 25 ps (DR-11) | 23.5 ps | `make clock-report`, `5dcfa2b` |
+| Static IR drop | 2% per rail | 0.81% (5.7 mV) at 29.4 mW | sign-off ir and power, `5dcfa2b` |
+| Signals on M1 to M7, power on M8 and M9 | | signals to M7 (136 um on M7), grid to M9; router and deck clean | sign-off routing and drc, `5dcfa2b` |
+| Bench | every tile equal to the model | 12 of 12 runs, on RTL and both netlists from random starts | sign-off bench and gatesim, `5dcfa2b` |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage, `5dcfa2b` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants, `5dcfa2b` |
+| Withdrawn 128x64 shape | absent | absent from the kit copy, every build output and the GDS | `make check-withdrawn`, `5dcfa2b` |
 
 ## Using the repository
 
