@@ -255,7 +255,10 @@ gave 29 passed, four not applicable (rebuilt, frozen, antenna, levels) and
 one failed, ``record``, since ``runs/signoff.csv`` had no row yet. The
 electrical check now passes, and the other figures are unchanged: setup
 +84.1 ps, hold +2.7 ps, power 29.4 mW. ``signoff run --record`` then wrote
-``runs/signoff.csv`` from this layout.
+``runs/signoff.csv`` from this layout and ended::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 The withdrawn-shape check's new GDS part was seen to fail once: on a
 results folder whose ``6_final.gds`` held the name ``fakeregfile_128x64``
