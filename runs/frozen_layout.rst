@@ -260,6 +260,12 @@ electrical check now passes, and the other figures are unchanged: setup
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+A plain ``signoff run signoff/paulownia_fbc.toml`` on the same layout, at
+commit e583cbe, then compared its figures with the file::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The withdrawn-shape check's new GDS part was seen to fail once: on a
 results folder whose ``6_final.gds`` held the name ``fakeregfile_128x64``
 it printed ``FAIL  build output .../6_final.gds names fakeregfile_128x64``.

@@ -25,7 +25,7 @@ needs a reason from a report, a review or a failing test.
 
 Figures come from the runs listed in [runs/](runs/README.rst), each naming
 its commit; the layout figures are from the full pass of commit `5dcfa2b`
-with its ECO (runs/frozen_layout.rst). The whole `signoff run signoff/paulownia_fbc.toml` on that layout passed 29 checks and failed only `record` before `runs/signoff.csv` was recorded; the recording run, `signoff run signoff/paulownia_fbc.toml --record`, ended `SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. A later run compares its figures with that file.
+with its ECO (runs/frozen_layout.rst). The whole `signoff run signoff/paulownia_fbc.toml` on that layout passed 29 checks and failed only `record` before `runs/signoff.csv` was recorded; the recording run, `signoff run signoff/paulownia_fbc.toml --record`, ended `SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The next plain run, which compares its figures with that file, ended `SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
