@@ -26,7 +26,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(WORK) PLATFORM_DIR=$(KIT) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
-.PHONY: all flow kit stage-check synth floorplan global-place place check-floorplan check-withdrawn \
+.PHONY: all flow kit synth floorplan global-place place check-floorplan check-withdrawn \
 	cts grt route eco final gds layout views clock-report timing-report route-drc vt-share utilization \
 	layout-checks \
 	signoff-early fourstate scan-shift picture signoff ci times clean-flow clean
@@ -39,76 +39,68 @@ flow: place check-floorplan check-withdrawn
 kit:
 	$(PYTHON) $(PROJECT)/flow/setup_kit.py --target $(KIT)
 
-# Stage reuse by content. Before the flow runs, a stage whose inputs hash as
-# they did when it last succeeded keeps its results, touched in stage order so
-# that make takes them as current; the first stage whose inputs differ is
-# removed with every stage after it. A stage's hash is recorded once it
-# succeeds.
+# Stage reuse by content. Before each stage, a check compares the hash of
+# every stage's inputs (RTL, constraints, hook scripts, settings and the kit
+# copy) with the one recorded when that stage last succeeded. The first stage
+# whose inputs differ is removed with every stage after it, and kept results
+# are touched in stage order. A stage whose results stand is not handed to
+# the flow's make at all, so file dates never decide. A stage is recorded
+# only when its inputs still hash as they did before it ran.
 STAGES := $(PYTHON) $(PROJECT)/flow/stage_inputs.py --project $(PROJECT) \
 	--config $(PROJECT)/flow/config.mk --kit $(KIT) \
 	--results $(RESULTS) --logs $(LOGS) --reports $(REPORTS)
 
-stage-check: kit
+# Run the flow's targets for one stage unless its results stand
+define run_stage
 	@$(STAGES) check -- $(ORFS)
+	@if $(STAGES) current $(1); then \
+	  echo "$(1): results stand, inputs unchanged"; \
+	else \
+	  $(2) || exit 1; \
+	  $(STAGES) record $(1) -- $(ORFS); \
+	fi
+endef
 
-synth: stage-check
-	$(ORFS) synth
-	@$(STAGES) record synth
+synth: kit
+	$(call run_stage,synth,$(ORFS) synth)
 
 floorplan: synth
-	$(ORFS) floorplan
-	@$(STAGES) record floorplan
+	$(call run_stage,floorplan,$(ORFS) floorplan)
 
-# Global placement with its checks, the part of the flow that CI runs
+# Global placement with its checks, not recorded as the placement stage
 global-place: floorplan
 	$(ORFS) 3_3_place_gp
-	@$(STAGES) record place
 
 place: floorplan
-	$(ORFS) place
-	@$(STAGES) record place
+	$(call run_stage,place,$(ORFS) place)
 
 # Clock tree, with its timing repair. The post-tree script prints its own
 # clock figures; make clock-report CLOCK_STAGE=4_cts judges them.
 cts: place
-	$(ORFS) cts
-	@$(STAGES) record cts
+	$(call run_stage,cts,$(ORFS) cts)
 
 # Global route, which must end without overflow
 grt: cts
-	$(ORFS) grt
-	@$(STAGES) record grt
+	$(call run_stage,grt,$(ORFS) grt)
 
 # Detailed route, antenna repair and fill cells
 route: grt
-	$(ORFS) route
-	@$(STAGES) record route
+	$(call run_stage,route,$(ORFS) route)
 
 # Timing ECO on the routed layout: hold buffers where the extracted layout,
-# one corner a session, misses the margin, then a detailed route of the
-# changed nets. It always starts from the router's database.
+# one mode and corner a session, misses the margin, then a detailed route of
+# the changed nets. It always starts from the router's database.
+ECO_RUN := $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	&& test -f $(RESULTS)/5_4_eco.odb
 eco: route
-	@if [ -f $(RESULTS)/5_4_eco.odb ]; then \
-	  echo "5_4_eco.odb is current"; \
-	else \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	  test -f $(RESULTS)/5_4_eco.odb || { echo "eco: no 5_4_eco.odb, see $(LOGS)/5_4_eco.log"; exit 1; }; \
-	fi
-	@$(STAGES) record eco
+	$(call run_stage,eco,$(ECO_RUN))
 
 # Density fill and the final report on extracted parasitics
 final: eco
-	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc
-	@$(STAGES) record final
+	$(call run_stage,final,$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc)
 
-# The flow's GDS rule always merges again, so it runs only when the final
-# DEF is newer than the GDS
 gds: final
-	@if [ $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def ]; then \
-	  echo "6_final.gds is current"; \
-	else \
-	  $(ORFS) gds; \
-	fi
+	$(call run_stage,gds,$(ORFS) gds)
 
 layout: gds layout-checks
 
@@ -193,7 +185,7 @@ views: gds
 	  grep "^views:" $(VIEWS)/$$session.log; \
 	done
 
-SETTINGS := FBC_UTILIZATION FBC_ASPECT FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS \
+SETTINGS := DIE_AREA CORE_AREA FBC_UTILIZATION_WINDOW FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 check-floorplan:

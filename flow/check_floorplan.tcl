@@ -30,7 +30,7 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-foreach name {FBC_UTILIZATION FBC_ASPECT FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DIE_AREA CORE_AREA FBC_UTILIZATION_WINDOW FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
     puts "FAIL  setting $name is missing"
     exit 1
@@ -61,13 +61,25 @@ foreach inst [$start getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization [expr {$area / ($core_width * $core_height)}]
-set target [dict get $settings FBC_UTILIZATION]
-check {abs($utilization - $target) <= 0.005} \
-  [format "starting utilization %.2f%% with macros, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
-set aspect [expr {$core_width / $core_height}]
-set target [dict get $settings FBC_ASPECT]
-check {abs($aspect / $target - 1) <= 0.02} \
-  [format "core %.2f x %.2f um, aspect %.3f east-west, target %.2f" $core_width $core_height $aspect $target]
+lassign [dict get $settings FBC_UTILIZATION_WINDOW] lowest highest
+check {$utilization >= $lowest && $utilization <= $highest} \
+  [format "starting utilization %.2f%% with macros, window %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+
+# Outline against the figures fixed at the RTL freeze
+proc outline {box dbu} {
+  format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}
+proc fixed {text} {
+  format "%.3f %.3f %.3f %.3f" {*}$text
+}
+set die_outline [outline [$start getDieArea] $dbu]
+set core_outline [outline [$start getCoreArea] $dbu]
+check {$die_outline eq [fixed [dict get $settings DIE_AREA]]} \
+  "die $die_outline um, fixed [fixed [dict get $settings DIE_AREA]]"
+check {$core_outline eq [fixed [dict get $settings CORE_AREA]]} \
+  "core $core_outline um, fixed [fixed [dict get $settings CORE_AREA]]"
 
 # The placed design from here on
 read_db $results/3_place.odb

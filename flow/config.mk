@@ -48,9 +48,11 @@ export SYNTH_HIER_SEPARATOR = /
 export POST_SYNTH_TCL = $(FLOW_DIR)/synthesis_check.tcl
 
 # Floorplan
-export FBC_UTILIZATION = 0.54
-export FBC_ASPECT = 1.6
-export FBC_MARGIN = 2.16
+# Outline fixed at the RTL freeze (doc/specification.rst). The floorplan
+# stops when the netlist fills the core outside the utilization window.
+export DIE_AREA = 0 0 178.038 111.240
+export CORE_AREA = 2.160 2.160 175.878 109.080
+export FBC_UTILIZATION_WINDOW = 0.535 0.545
 export FBC_HALO = 2.0
 export FBC_CHANNEL = 20.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -127,10 +129,13 @@ export FBC_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 # Detailed route, antennas and fill
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
-# Timing ECO after detailed route, on extracted parasitics with each corner
-# measured alone: hold buffers only where hold is negative
+# Timing ECO after detailed route, on extracted parasitics with each mode and
+# corner measured alone: hold buffers where the fast corner is under 5 ps in
+# either sign-off mode, which leaves room for the few ps by which a chip's
+# flat timing reads hold worse than the block alone
 export FBC_ECO_TCL = $(FLOW_DIR)/eco.tcl
-export FBC_ECO_HOLD_MARGIN = 0
+export FBC_ECO_HOLD_MARGIN = 5
+export FBC_ECO_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

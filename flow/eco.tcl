@@ -49,11 +49,12 @@ proc eco_slacks {mode corner libraries side bound} {
   return $slacks
 }
 
-# Take the worse of the functional mode and the flow's own constraints,
-# which time the shift paths at the clk period with scan_en free
+# Take the worse of the sign-off modes, func and shift. Shift has scan_en
+# free, so it also times the shift paths and the scan enable tree.
 proc eco_worst {side corner libraries bound} {
   set worst {}
-  foreach mode {func flow} {
+  foreach constraints $::env(FBC_ECO_CONSTRAINTS) {
+    set mode [file rootname [file tail $constraints]]
     dict for {pin slack} [eco_slacks $mode $corner $libraries $side $bound] {
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
         dict set worst $pin $slack

@@ -13,7 +13,7 @@ import time
 
 import yaml
 
-STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "eco", "final")
+STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "eco", "final", "gds")
 
 # Files of each stage in the results, logs and reports folders
 OUTPUTS = {
@@ -25,15 +25,14 @@ OUTPUTS = {
     "route": ("5_2_*", "5_3_*", "5_route*", "maze.log", "drt_*"),
     "eco": ("5_4_*", "congestion_eco*"),
     "final": ("6_*",),
+    "gds": ("6_1_merge*", "6_final.gds"),
 }
 
 # The project's own variables, by the first stage that reads them
 OWN_VARIABLES = {
     "FBC_FLOW_DIR": "synth",
     "FBC_SDC_FILE": "synth",
-    "FBC_UTILIZATION": "floorplan",
-    "FBC_ASPECT": "floorplan",
-    "FBC_MARGIN": "floorplan",
+    "FBC_UTILIZATION_WINDOW": "floorplan",
     "FBC_HALO": "floorplan",
     "FBC_CHANNEL": "floorplan",
     "FBC_SCAN_CHAINS": "place",
@@ -47,6 +46,7 @@ OWN_VARIABLES = {
     "FBC_LAYER_ADJUSTMENTS": "grt",
     "FBC_ECO_TCL": "eco",
     "FBC_ECO_HOLD_MARGIN": "eco",
+    "FBC_ECO_CONSTRAINTS": "eco",
 }
 
 # Files that a hook or a constraint file reads by itself
@@ -159,6 +159,14 @@ def stage_hashes(arguments):
     return {stage: digests[stage].hexdigest() for stage in STAGES}
 
 
+def owner(name):
+    # A file belongs to the last stage whose patterns match it
+    for stage in reversed(STAGES):
+        if any(fnmatch.fnmatch(name, pattern) for pattern in OUTPUTS[stage]):
+            return stage
+    return None
+
+
 def outputs(stage, folders):
     found = []
     for folder in folders:
@@ -166,7 +174,7 @@ def outputs(stage, folders):
             continue
         for name in os.listdir(folder):
             path = os.path.join(folder, name)
-            if os.path.isfile(path) and any(fnmatch.fnmatch(name, pattern) for pattern in OUTPUTS[stage]):
+            if os.path.isfile(path) and owner(name) == stage:
                 found.append(path)
     return found
 
@@ -229,7 +237,9 @@ def check(arguments):
     log(f"next: {redo or 'nothing'}")
 
 
-def record(arguments, pending):
+def record(arguments, pending, current):
+    # A stage is recorded only with the inputs that it ran from: the hash
+    # taken by the check before it must still hold once it has ended
     record_path = os.path.join(arguments.results, "stage_inputs.json")
     recorded = load(record_path)
     for stage in arguments.stages:
@@ -239,9 +249,24 @@ def record(arguments, pending):
             fail(f"{stage} has no results to record")
         if stage not in pending:
             fail(f"no hash taken for {stage}: run the check first")
+        if pending[stage] != current[stage]:
+            fail(f"the inputs of {stage} changed while it ran, so its results are not recorded "
+                 "and the next check redoes it")
         recorded[stage] = pending[stage]
         log(f"{stage}: inputs recorded")
     save(record_path, recorded)
+
+
+def current_stage(arguments):
+    # Tell make whether a stage's results stand, after a check
+    recorded = load(os.path.join(arguments.results, "stage_inputs.json"))
+    pending = load(os.path.join(arguments.results, "stage_inputs.pending.json"))
+    stage = arguments.stages[0] if arguments.stages else ""
+    if stage not in STAGES:
+        fail(f"no stage {stage}")
+    standing = (outputs(stage, (arguments.results,)) and stage in recorded
+                and recorded[stage] == pending.get(stage))
+    sys.exit(0 if standing else 1)
 
 
 def main():
@@ -257,7 +282,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    parser.add_argument("action", choices=("check", "record", "adopt", "show"))
+    parser.add_argument("action", choices=("check", "record", "current", "show"))
     parser.add_argument("stages", nargs="*")
     parser.add_argument("--dry-run", action="store_true")
     arguments = parser.parse_args(words)
@@ -271,13 +296,12 @@ def main():
             fail("check needs the flow's make command after --")
         check(arguments)
     elif arguments.action == "record":
-        pending = load(os.path.join(arguments.results, "stage_inputs.pending.json"))
-        record(arguments, pending)
-    else:
-        # Take existing results as made from the present inputs
         if not arguments.command:
-            fail("adopt needs the flow's make command after --")
-        record(arguments, stage_hashes(arguments))
+            fail("record needs the flow's make command after --")
+        pending = load(os.path.join(arguments.results, "stage_inputs.pending.json"))
+        record(arguments, pending, stage_hashes(arguments))
+    else:
+        current_stage(arguments)
 
 
 if __name__ == "__main__":

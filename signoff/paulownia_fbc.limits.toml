@@ -60,3 +60,8 @@ max = 96
 figure = "gsample_per_s"
 value = "54.4 / bench_tile_cycles"
 min = 1.5
+
+# outline fixed at RTL freeze: die 178.038 x 111.240 um, core at 54% with the macros
+[[goal]]
+figure = "die_area_um2"
+max = 19805

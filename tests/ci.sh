@@ -39,7 +39,7 @@ cases_current() {
 
 step model python3 model/test_model.py
 step cases cases_current
-step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,mutants --out build/signoff/ci
+step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step fourstate tests/fourstate/run.sh --build build/ci/fourstate
 step flow make flow
 step goals signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only bench,size,goals --out build/signoff/ci_goals

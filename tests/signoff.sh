@@ -43,5 +43,15 @@ check vt_share make vt-share VT_STAGE=6_final
 check utilization make utilization UTILIZATION_STAGE=6_final
 echo "signoff: own checks: $own_passed passed, $own_failed failed (${failures[*]:-none})"
 
+# Setup and hold by mode and corner, and the scan enable tree in shift. This
+# is a report for the record, since sign-off judges slack.
+echo "signoff: timing report"
+if make timing-report > build/signoff_logs/timing_report.log 2>&1; then
+  grep "^timing:" build/signoff_logs/timing_report.log
+else
+  tail -n 15 build/signoff_logs/timing_report.log
+  echo "signoff: the timing report did not run"
+fi
+
 # The sign-off command, whose verdict is the last line
 signoff run signoff/paulownia_fbc.toml
