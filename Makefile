@@ -167,16 +167,22 @@ utilization:
 	$(PIN) $(OPENROAD) -no_splash -exit -python $(PROJECT)/flow/utilization.py \
 		--database $(RESULTS)/$(UTILIZATION_STAGE).odb --max-percent $(UTILIZATION_LIMIT)
 
-# Hand-off views of the final layout, one session for each corner's
-# parasitics and timing model, then one for the netlist, abstract, GDS and
-# functional constraints, and one for the shift constraints
+# Hand-off views of the final layout, each in a session of its own: one for
+# each corner's parasitics and timing model, then one for the netlist,
+# abstract, GDS and functional constraints, and one for the shift
+# constraints. The old views go first, so that none is left from an earlier
+# run, and the check fails on any view that is missing, empty or names the
+# withdrawn shape.
 VIEWS := $(BUILD)/views
-VIEW_SESSIONS := slow typical fast func shift
+VIEW_NAME := paulownia_fbc
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 VIEW_VARIABLES := WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS RCX_RULES
 views: gds
 	@mkdir -p $(VIEWS)
+	@rm -f $(VIEWS)/$(VIEW_NAME)* $(VIEWS)/*.log
 	@$(ORFS) $(addprefix print-,$(VIEW_VARIABLES)) | sed 's/^\([A-Z_]*\): \(.*\)/export FBC_\1="\2"/' > $(VIEWS)/variables.sh
-	@for session in $(VIEW_SESSIONS); do \
+	@for session in $(VIEW_CORNERS) $(VIEW_MODES); do \
 	  echo "views: $$session"; \
 	  source $(VIEWS)/variables.sh; \
 	  FBC_SESSION=$$session FBC_RESULTS=$(RESULTS) FBC_VIEWS=$(VIEWS) FBC_PROJECT=$(PROJECT) \
@@ -184,6 +190,8 @@ views: gds
 	    || { tail -n 20 $(VIEWS)/$$session.log; exit 1; }; \
 	  grep "^views:" $(VIEWS)/$$session.log; \
 	done
+	$(PYTHON) -B $(PROJECT)/flow/check_views.py --views $(VIEWS) --name $(VIEW_NAME) \
+		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
 SETTINGS := DIE_AREA CORE_AREA FBC_UTILIZATION_WINDOW FBC_HALO FBC_CHANNEL FBC_SCAN_CHAINS \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER

@@ -181,10 +181,57 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if {$inserted} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -verbose 1
+
+# Route the changed nets. The router works out every pin's access afresh and
+# can stop with DRT-1231 on a pin that no changed net reaches. The nets of
+# such pins are then routed again as well, for up to three rounds.
+proc eco_unreachable {message} {
+  set text $message
+  set log $::env(LOG_DIR)/5_4_eco.log
+  if {[file isfile $log]} {
+    set handle [open $log]
+    append text \n [read $handle]
+    close $handle
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
 }
+set round 0
+set rerouted {}
+while {$inserted} {
+  incr round
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} message]} {
+    break
+  }
+  set pins [eco_unreachable $message]
+  if {$round == 3 || ![llength $pins]} {
+    utl::error FLW 973 "the ECO route stopped in round $round: $message"
+  }
+  global_route -start_incremental
+  foreach name $pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 974 "the ECO route stopped on $name, which is not found"
+    }
+    set net [$iterm getNet]
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: round $round stopped on [llength $pins] pins without access, their nets routed again"
+}
+puts "eco: [llength [lsort -unique $rerouted]] nets routed again for pins without access, in $round rounds"
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)

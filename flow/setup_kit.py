@@ -134,10 +134,32 @@ def build(source, target, script):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        formatter_class=argparse.RawDescriptionHelpFormatter,
+        description=f"""\
+Copy the installed ASAP7 platform to a run-time kit that the flow, sign-off
+and your own top level read in its place. The copy differs from the
+platform in two ways:
+
+  removed  every view of {WITHDRAWN} (its LEF, Liberty and Verilog
+           model), because the memory release withdraws that shape and
+           nothing may reference it; the copy fails if any other file
+           names it
+  changed  {MACRO_LIBERTY[0]} and
+           {MACRO_LIBERTY[1]}: every internal_power group is
+           removed and cell_leakage_power is set to 0, because that power
+           is a placeholder of about 1.3 pJ a clock edge; power and IR
+           analysis then apply the specified macro figures (1.0 mW for
+           each 64x64, 0.6 mW for the 256x64) on their own
+
+Every other file is copied unchanged. TARGET.json records the files and a
+fingerprint of the platform and this script, and the copy is skipped while
+they match.""")
     parser.add_argument("--source", default=os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--target", required=True)
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"),
+        help="installed platform (default: %(default)s)")
+    parser.add_argument("--target", required=True,
+                        help="folder of the run-time kit, for example build/kit/asap7")
     arguments = parser.parse_args()
     if not os.path.isfile(os.path.join(arguments.source, "config.mk")):
         sys.exit(f"[kit] error: no platform at {arguments.source}")
