@@ -1,9 +1,14 @@
 include = "signoff/paulownia_fbc.limits.toml"
 design = "design.json"
 
+# The layout judged: the final one, or with -D layout=3_place the placed
+# one that CI builds
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/paulownia_fbc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/paulownia_fbc/base/6_final.odb"
+odb = "build/flow/results/asap7/paulownia_fbc/base/$layout.odb"
 gds = "build/flow/results/asap7/paulownia_fbc/base/6_final.gds"
 
 [[mode]]

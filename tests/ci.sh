@@ -42,7 +42,7 @@ step cases cases_current
 step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step fourstate tests/fourstate/run.sh --build build/ci/fourstate
 step flow make flow
-step goals signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only bench,size,goals --out build/signoff/ci_goals
+step goals signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only bench,size,placement,goals -D layout=3_place --out build/signoff/ci_goals
 step early signoff_verdict PARTIAL run signoff/paulownia_fbc.toml \
   --early build/flow/results/asap7/paulownia_fbc/base/3_3_place_gp.odb --out build/signoff/ci_early
 
