@@ -162,19 +162,31 @@ puts "eco: $inserted buffers, $short endpoints held back by setup, $unfound port
 
 # Place the new buffers with every other cell locked, since a cell that
 # moves under its wires leaves spacing violations that the router does not
-# clear, then route again every net whose pins changed
+# clear. Keep two sites free on each side of a new buffer: one that abuts
+# a routed cell can cover the access that the cell's pins were routed from,
+# and the router then stops on those pins (DRT-1231).
 set locked {}
+set buffers {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[string match eco_hold_* [$inst getName]]} {
+    lappend buffers [$inst getName]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set_placement_padding -instances [get_cells $buffers] -left 2 -right 2
 detailed_placement
+set_placement_padding -instances [get_cells $buffers] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Connect the new buffers' supply pins before routing. Left unconnected,
+# their rails overlap the grid's M1 rails on no net, which the router counts
+# as spacing violations and cannot clear.
+global_connect
 foreach net [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
