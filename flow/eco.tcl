@@ -183,9 +183,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Connect the new buffers' supply pins before routing. Left unconnected,
-# their rails overlap the grid's M1 rails on no net, which the router counts
-# as spacing violations and cannot clear.
+# Connect the new buffers' supplies, and route globally the nets whose pins
+# changed
 global_connect
 foreach net [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -194,9 +193,22 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the changed nets. The router works out every pin's access afresh and
-# can stop with DRT-1231 on a pin that no changed net reaches. The nets of
-# such pins are then routed again as well, for up to three rounds.
+# Take every signal wire off and route all again from the guides, as the
+# first detailed route did. A new session's router check finds spacing and
+# end-of-line errors on the routed database, where that route ended clean
+# and the deck passes, and repairing them in place went on for three passes
+# and then stopped on pins without access (DRT-1231).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets taken off, to be routed again from their guides"
+
+# Route. Should the router still stop with DRT-1231, the nets of the pins
+# that it names are routed again, for up to three rounds.
 proc eco_unreachable {message} {
   set text $message
   set log $::env(LOG_DIR)/5_4_eco.log
