@@ -99,5 +99,23 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 deck
      - 57.3% of the core
+   * - ``scan_en`` timed in ``shift``, on the 5dcfa2b layout (closure.rst)
+     - a9d07a9
+     - sign-off's timing groups
+     - +84.1
+     - 0
+     - +2.7 (``shift`` +2.7)
+     -
+     -
+     - 57.3% of the core
+   * - First clean pass, ECO repaired in place (closure.rst)
+     - a9d07a9
+     - detailed route, ECO not converged
+     -
+     -
+     -
+     - 0
+     - 0 router; ECO 426 after two passes
+     -
 
 The function checks are recorded in function_checks.rst.
