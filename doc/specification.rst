@@ -462,10 +462,11 @@ Floorplan
 ---------
 
 The core is a rectangle of aspect 1.6:1, long side east-west, sized by the
-first synthesis for 54% utilization with the macros counted. The floorplan
-script computes the size from the synthesized cell area, so it follows the
-netlist. The floorplan script places everything by query on
-master names and port prefixes:
+first synthesis of the frozen RTL for 54% utilization with the macros
+counted (figures below). The die and core are fixed settings of the
+floorplan stage, which stops when the netlist fills the core outside 53.5%
+to 54.5%. The floorplan script places everything by query on master names
+and port prefixes:
 
 - West third: tile assembler and wavelet, beside the pixel pins.
 - Lanes 0 and 1 along the north edge and lane 2 along the south edge
@@ -497,10 +498,10 @@ master names and port prefixes:
 The RTL is frozen, and with it the outline. The first synthesis of the
 frozen RTL (52,963 cells) gives a core of 173.718 x 106.920 um (1.62:1) at
 54.0% utilization with the macros, inside a die of 178.038 x 111.240 um with
-a 2.16 um margin. The floorplan script keeps computing the size from the
-netlist, so a later RTL change must come with a reason from a report, a
-review or a failing test, and the outline it gives must be checked against
-these figures.
+a 2.16 um margin. The core starts on a multiple of 2.16 um and its height
+is an odd multiple of 1.08 um, so that the banks' pins land on the M4
+tracks. A later RTL change must come with a reason from a report, a review
+or a failing test.
 
 Every macro has a keep-out halo. Signals route on M1 to M7. The power grid
 has rails on M1 and M2, straps on M5 and M6 with a macro grid over the

@@ -120,6 +120,27 @@ Setup agrees with sign-off too (``func`` SS +84.1 ps, ``shift`` SS
 their endpoints from this report, so both now see the ports as sign-off
 does.
 
+Stage reuse by content
+----------------------
+
+Before each stage the Makefile runs ``flow/stage_inputs.py check``, which
+hashes the inputs of every stage and removes the first stage whose hash
+differs from its record, with every stage after it. A stage whose results
+stand is then not handed to the flow's make at all, so file dates decide
+nothing, and a stage is recorded only if its inputs hash after it as they
+did before. ``gds`` is a stage of its own. In the first clean pass, the
+checkout's ``flow/eco.tcl`` was replaced after detailed route, and the next
+``make signoff`` printed::
+
+    [stages] eco: no record of its inputs, so it and every later stage are redone
+    [stages] kept: synth floorplan place cts grt route; 72 files touched in stage order
+    synth: results stand, inputs unchanged
+
+With a pending hash for ``synth`` that differs from the present inputs, the
+record step refuses::
+
+    [stages] error: the inputs of synth changed while it ran, so its results are not recorded and the next check redoes it
+
 ECO stage
 ---------
 
