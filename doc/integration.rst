@@ -7,8 +7,8 @@ stage on its west side and the write DMA on its east side. It takes one
 clock, ``clk``, and makes its control clock inside. The port list and the
 register map are in the interface document (doc/interface.rst).
 
-Figures from the layout come from two runs, and each table names its run
-in a Source column, so that they can be replaced run by run:
+Figures from the layout come from the runs below, and each table names its
+run in a Source column:
 
 .. list-table::
    :header-rows: 1
@@ -16,14 +16,20 @@ in a Source column, so that they can be replaced run by run:
 
    * - Source
      - Run
+   * - release 0309dfb
+     - The release run: ``make signoff`` from a fresh clone of commit
+       0309dfb (release 1.0), its layout
+       (``build/flow/results/asap7/paulownia_fbc/base/6_final.odb``) read by
+       ``make clock-report`` and its sign-off run, which ended in
+       ``SIGNOFF PASS`` (runs/closure.rst).
    * - layout 5dcfa2b
-     - The routed layout of commit 5dcfa2b with its ECO
-       (``build/flow/results/asap7/paulownia_fbc/base/6_final.odb``), read
-       directly or by ``make clock-report`` and ``make scan-shift`` on it.
+     - The routed layout of commit 5dcfa2b with its ECO, read directly or by
+       ``make scan-shift`` on it. Its pins, chains and supply straps are
+       placed by the same scripts as in the release run.
    * - sign-off 7def906
      - ``signoff run signoff/paulownia_fbc.toml`` at commit 7def906 on that
-       layout, which ended in ``SIGNOFF PASS`` (its power and IR logs are in
-       ``build/signoff/paulownia_fbc/``).
+       layout, which ended in ``SIGNOFF PASS``. Its power per macro is
+       within 0.1% of the release run's total.
 
 Clocks
 ------
@@ -91,26 +97,26 @@ clock at the block's mean arrival.
      - SS
      - 277.7
      - 302.2
-     - 252.4
-     - 53.2
+     - 252.3
+     - 52.5
      - 350
-     - layout 5dcfa2b, ``6_final_clocks_slow.rpt``
+     - release 0309dfb, ``6_final_clocks_slow.rpt``
    * - ``ctl_clk``
      - SS
      - 258.8
      - 280.1
-     - 255.8
+     - 255.9
      - 5.3
      - 420
-     - layout 5dcfa2b, ``6_final_clocks_slow.rpt``
+     - release 0309dfb, ``6_final_clocks_slow.rpt``
    * - ``clk``
      - FF
-     - 193.6
-     - 209.1
-     - 170.4
-     - 43.0
+     - 192.9
+     - 208.3
+     - 170.3
+     - 41.7
      -
-     - layout 5dcfa2b, ``6_final_clocks_fast.rpt``
+     - release 0309dfb, ``6_final_clocks_fast.rpt``
    * - ``ctl_clk``
      - FF
      - 176.2
@@ -118,11 +124,12 @@ clock at the block's mean arrival.
      - 173.4
      - 5.2
      -
-     - layout 5dcfa2b, ``6_final_clocks_fast.rpt``
+     - release 0309dfb, ``6_final_clocks_fast.rpt``
 
-Sign-off 7def906 measured the same mean arrivals at SS and FF, and 198.3 ps
-(``clk``) and 201.5 ps (``ctl_clk``) at TT. It gave a skew of 51.5 ps and
-put every port register within 23.5 ps of its clock's mean arrival.
+The release run's sign-off measured the same mean arrivals at SS and FF,
+and 198.2 ps (``clk``) and 201.5 ps (``ctl_clk``) at TT. It gave a skew of
+50.2 ps and put every port register of ``func`` within 23.1 ps of its
+clock's mean arrival.
 
 Resets
 ------
@@ -692,26 +699,26 @@ rail with every M9 strap held at the supply, so it is the block's own drop.
      - Value
      - Source
    * - Total power on the workload run
-     - 29.37 mW
-     - sign-off 7def906
+     - 29.36 mW
+     - release 0309dfb
    * - Internal, switching, leakage, the specified macro power aside
-     - 16.25, 6.42, 0.11 mW
-     - sign-off 7def906
+     - 16.24, 6.42, 0.11 mW
+     - release 0309dfb
    * - Clock, sequential, combinational, the macros aside
-     - 8.09, 11.13, 3.53 mW
-     - sign-off 7def906
+     - 8.08, 11.13, 3.53 mW
+     - release 0309dfb
    * - Macros (the specified figures plus their outputs' switching)
      - 6.62 mW
-     - sign-off 7def906
+     - release 0309dfb
    * - Energy of the workload run
-     - 289.9 nJ
-     - sign-off 7def906
+     - 289.7 nJ
+     - release 0309dfb
    * - IR drop on ``VDD``
-     - 5.68 mV, 0.81%
-     - sign-off 7def906, worst at (87.804, 83.43) um
+     - 5.69 mV, 0.81%
+     - release 0309dfb, worst at (87.804, 83.43) um
    * - IR drop on ``VSS``
      - 5.67 mV, 0.81%
-     - sign-off 7def906, worst at (87.804, 28.08) um
+     - release 0309dfb, worst at (87.804, 28.08) um
 
 The specification allows 2% on each rail. Drops in a hierarchy add, so the
 drop of your grid from the bumps to the block's M9 pins must fit in what

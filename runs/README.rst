@@ -117,5 +117,14 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router; ECO 426 after two passes
      -
+   * - Closing run, release 1.0 (closure.rst)
+     - 0309dfb
+     - GDS, ECO routed again from guides, views and the whole sign-off run
+     - +84.1
+     - 0
+     - +3.8 (``shift`` +3.8)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 57.3% of the core
 
 The function checks are recorded in function_checks.rst.

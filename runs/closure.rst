@@ -189,3 +189,106 @@ it names are routed again, for up to three rounds.
 
 The stage's earlier forms were run on copies of the routed databases, with
 the measurement reused, and stopped by hand once their course was clear.
+
+In the closing run the stage found 31 endpoints under 5 ps at FF (the
+same 31 as in the first clean pass, whose layout up to detailed route was
+identical), inserted 31 ``BUFx2`` buffers with none held back by setup,
+and swapped one driver to SLVT for slew. It then routed all 58,348 signal
+nets from the guides in 56 minutes and one round, with no ``DRT-1231``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Violations after pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - First detailed route (66 min)
+     - 16,641
+     - 1,954
+     - 1,409
+     - 58
+     - 5
+     - 4
+     - 4
+     - 0
+   * - ECO route (57 min)
+     - 16,809
+     - 2,013
+     - 1,288
+     - 33
+     - 3
+     - 3
+     - 0
+     -
+
+Closing run
+-----------
+
+A fresh clone with ``build/`` linked to an empty folder under
+``/var/cache``, one ``make signoff`` on 8 cores (``CPUS=0-7``), 10,842 s
+of wall time, no stage adopted by hand. The clone was made at commit
+71bb072 and moved to 0309dfb while detailed route ran; 0309dfb changes only
+``flow/eco.tcl``, which no stage before the ECO reads, so every stage ran
+from the content of 0309dfb. Up to detailed route the layout equals the
+first clean pass's (the same 31 ECO endpoints and 58,348 nets). The last
+line::
+
+    SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``lock`` is not applicable in a clone with no locked limits beside it. The
+own checks all passed (router, scan 34 of 34, four-state, withdrawn shape,
+clocks, SLVT share, utilization), and ``make views`` ended
+``views: every view present, none names fakeregfile_128x64``. The record
+check compared 19 figures with ``runs/signoff.csv`` and passed, so the file
+was not recorded again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release run, 0309dfb
+   * - Setup, ``func`` SS (sign-off)
+     - +84.1 ps
+   * - Hold, ``func`` and ``shift`` FF (sign-off)
+     - +3.8 ps, ``s_pix_tdata[26]`` to ``u_tile_assembler/spare_data[26]``
+   * - Hold, ``func`` and ``shift`` SS (sign-off)
+     - +22.8 ps
+   * - Setup, ``shift`` SS (sign-off)
+     - +7731.2 ps
+   * - ``scan_en`` tree, SS
+     - setup +8236.2 ps, hold +33.7 ps, clock gates +8408.5 and +341.1 ps, slew 293.2 ps
+   * - ``scan_en`` tree, FF
+     - setup +8721.2 ps, hold +21.0 ps, clock gates +8784.1 and +202.9 ps, slew 272.5 ps
+   * - Skew
+     - 52.5 ps SS (own), 50.2 ps (sign-off)
+   * - Insertion, ``clk`` and ``ctl_clk`` at SS
+     - 277.7 ps, 258.8 ps
+   * - Insertion, ``clk`` and ``ctl_clk`` at FF
+     - 192.9 ps, 176.2 ps
+   * - Port registers from the mean arrival
+     - 23.1 ps SS, 22.6 ps FF (own, window 25 ps)
+   * - IR drop
+     - 0.81% (5.69 mV) on VDD, 0.81% on VSS
+   * - Power, workload at TT
+     - 29.36 mW
+   * - Router and deck
+     - 0 and 0
+   * - Die, core
+     - 19,805 um2, 18,574 um2
+   * - Utilization
+     - 54.00% at the floorplan, 57.3% routed, channels 52.3% to 67.4%
+   * - Cells
+     - 57,941 placed, SLVT 1.3%
+
+Hold at FF came out at 3.8 ps, under the ECO's 5 ps. The ECO measures
+before it routes everything again, and the new wires moved hold at other
+endpoints by a few ps. Reaching 5 ps after the reroute needs a second
+measurement and repair on the rerouted layout, which was not run.
