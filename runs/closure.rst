@@ -136,6 +136,14 @@ checkout's ``flow/eco.tcl`` was replaced after detailed route, and the next
     [stages] kept: synth floorplan place cts grt route; 72 files touched in stage order
     synth: results stand, inputs unchanged
 
+After the release run, every RTL, SDC and flow script of its clone was
+touched and ``make gds`` run again. It took 21 s and handed nothing to the
+flow's make::
+
+    synth: results stand, inputs unchanged
+    ...
+    gds: results stand, inputs unchanged
+
 With a pending hash for ``synth`` that differs from the present inputs, the
 record step refuses::
 
