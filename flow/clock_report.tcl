@@ -80,8 +80,8 @@ if {![dict size $port_registers]} {
   fail "no register on a port path"
 }
 
-# Judge each clock. The detail file, when asked for, lists each clock's mean
-# and every port register's offset from it.
+# Judge each clock. The detail file, when asked for, lists each clock's mean,
+# every flop's arrival and every port register's offset from the mean.
 set detail [expr {[info exists ::env(FBC_DETAIL)] ? [open $::env(FBC_DETAIL) w] : ""}]
 set report [open $::env(FBC_REPORT) w]
 puts $report "clock  corner  sinks  insertion_ps  late_insertion_ps  skew_ps  mean_ps  worst_port_offset_ps  port_register"
@@ -110,6 +110,12 @@ foreach clock [dict keys $insertion_limits] {
 
   if {$detail ne ""} {
     puts $detail [list mean $clock $mean]
+    foreach entry $entries {
+      lassign $entry pin kind middle
+      if {$kind eq "flop"} {
+        puts $detail [list sink $clock [get_full_name [$pin instance]] $middle]
+      }
+    }
   }
 
   # Port registers against the mean of the clock's flops

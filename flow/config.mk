@@ -82,7 +82,11 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # Scan
+# After the tree, each chain is stitched again leaf by leaf, latest clock
+# first, taking the nearest leaf within FBC_SCAN_TOLERANCE ps (slow corner)
+# of the latest left.
 export FBC_SCAN_CHAINS = 16
+export FBC_SCAN_TOLERANCE = 5
 
 # Clock tree
 # Clock wires are estimated and routed on M5 to M7, whose resistance is about
@@ -106,15 +110,27 @@ export CTS_CLUSTER_DIAMETER = 30
 # constraints are read again with the tree built. Port registers more than
 # FBC_PORT_WINDOW ps ahead of their clock's mean arrival get one FBC_DELAY_CELL
 # (about 35 ps at the slow corner) on their clock pin, which keeps them inside
-# the 25 ps that the port budgets allow. Hold is repaired at the fast corner
-# to FBC_HOLD_MARGIN ps: 6 ps for hold inside the block as a flat top times
-# it, and 4 ps for the leaf arrivals moving once the tree is routed. A margin
-# of 20 ps would have repaired three times as many endpoints, most of them
-# scan shift paths.
+# the 25 ps that the port budgets allow.
+#
+# Hold is repaired at the fast corner after the tree to FBC_HOLD_MARGIN and
+# after global route to FBC_GRT_HOLD_MARGIN, and the ECO lifts what is left
+# under 5 ps on the extracted layout. Each margin is the fall in hold slack
+# from that stage's estimate to the extracted layout that 99% of the
+# endpoints stay within, measured on release 1.0 (runs/hold_margin.rst):
+# 9.4 ps from the post-tree repair's own view, both corners loaded, and 6.0 ps
+# from the global-route estimate at the fast corner alone. The ECO's margin
+# is added once, on extraction, where it costs a few dozen cells.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FBC_PORT_WINDOW = 20
 export FBC_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FBC_HOLD_MARGIN = 10
+export FBC_GRT_HOLD_MARGIN = 6
+
+# Hold repair delay cells, each with its least fast and most slow delay in
+# ps into 0.36 to 1.44 fF (Liberty, LVT). The platform bars the HB cells with
+# every other *xp* cell. Per ps of hold at the fast corner, HB4xp67 takes
+# 0.0034 um2 against BUFx2's 0.0060, and one cell where BUFx2 takes three.
+export FBC_HOLD_CELLS = HB1xp67_ASAP7_75t_L 11 28 HB4xp67_ASAP7_75t_L 29 64
 
 # Global route
 # M2 carries the M1 pin escapes beside its own rails, and with one
@@ -123,6 +139,7 @@ export FBC_HOLD_MARGIN = 10
 # first pass, most of them on M2. The adjustments below move demand from M2
 # and M3 to M4 to M6.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
 export FBC_LAYER_ADJUSTMENTS = M2 0.6 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
@@ -135,6 +152,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # flat timing reads hold worse than the block alone
 export FBC_ECO_TCL = $(FLOW_DIR)/eco.tcl
 export FBC_ECO_HOLD_MARGIN = 5
+export FBC_ECO_ROUNDS = 3
 export FBC_ECO_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 # Final report

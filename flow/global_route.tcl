@@ -9,7 +9,6 @@ foreach {layer adjustment} $::env(FBC_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair hold after global route to the margin used after the tree, with
-# the ctl_clk registers left out until the post-route script
-set ::env(HOLD_SLACK_MARGIN) $::env(FBC_HOLD_MARGIN)
+# Leave the ctl_clk registers out of hold timing until the post-route
+# script takes them back for its own hold repair
 source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl

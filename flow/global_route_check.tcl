@@ -1,7 +1,26 @@
 # Global route checks
 
-# Take back the hold exclusion of the pre-route script, then repair hold
-# with each corner measured alone
+# Read the constraints again on the global-route parasitics, as sign-off
+# reads them after its extraction, so that the port budgets take their
+# reference registers from routed clock arrivals. The flow's own repair at
+# this stage is skipped because it times from the constraints as they were
+# read before the parasitics.
+set directory [pwd]
+cd [file dirname [file dirname $::env(FBC_SDC_FILE)]]
+read_sdc $::env(FBC_SDC_FILE)
+cd $directory
+set_propagated_clock [all_clocks]
+
+# Repair slews and setup at the slow corner
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Take back the hold exclusion, then repair hold with each corner measured
+# alone
 unset_path_exceptions -hold -to $::fbc_control_registers
 source $::env(FBC_FLOW_DIR)/hold_fix.tcl
 

@@ -27,7 +27,7 @@ proc fbc_corner_slacks {corner libraries bound} {
 }
 proc fbc_hold_measure {} {
   write_db $::env(RESULTS_DIR)/5_1_hold_fix.odb
-  set fast [fbc_corner_slacks fast $::env(FAST_LIB_FILES) $::env(FBC_HOLD_MARGIN)]
+  set fast [fbc_corner_slacks fast $::env(FAST_LIB_FILES) $::env(FBC_GRT_HOLD_MARGIN)]
   set slow [fbc_corner_slacks slow $::env(SLOW_LIB_FILES) 200]
   file delete $::env(RESULTS_DIR)/5_1_hold_fix.odb
   return [list [expr {[dict exists $fast min] ? [dict get $fast min] : {}}] \
@@ -54,9 +54,9 @@ foreach inst [get_cells *] {
 }
 
 # Delay each data input whose hold slack at the fast corner is below the
-# margin by a chain of FBC_DELAY_CELL, as long as the setup slack at the slow
-# corner stays above the margin. The per-buffer delays are those of a BUFx2
-# with a short wire: 10 ps fast and 30 ps slow.
+# margin by a chain of delay cells, as long as the setup slack at the slow
+# corner stays above the margin
+source $::env(FBC_FLOW_DIR)/hold_cells.tcl
 lassign [fbc_hold_measure] holds setups
 set inserted 0
 set short 0
@@ -64,26 +64,22 @@ set unfound 0
 global_route -start_incremental
 dict for {name slack} $holds {
   set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
-  set needed [expr {int(ceil(($::env(FBC_HOLD_MARGIN) - $slack) / 10.0))}]
-  set allowed [expr {int(floor(($setup - $::env(FBC_HOLD_MARGIN)) / 30.0))}]
-  set count [expr {min($needed, $allowed)}]
-  if {$count < $needed} {
-    incr short
-  }
+  lassign [fbc_hold_chain [expr {$::env(FBC_GRT_HOLD_MARGIN) - $slack}] [expr {$setup - $::env(FBC_GRT_HOLD_MARGIN)}]] cells held
+  incr short $held
   set pin [fbc_find_pin $instances $name]
   if {$pin eq "NULL"} {
     incr unfound
     continue
   }
-  for {set step 0} {$step < $count} {incr step} {
+  foreach cell $cells {
     set buffer hold_fix_[incr inserted]
-    insert_buffer -buffer_cell $::env(FBC_DELAY_CELL) -net [$pin net] -load_pins $pin \
+    insert_buffer -buffer_cell $cell -net [$pin net] -load_pins $pin \
       -buffer_name $buffer -net_name ${buffer}_net
   }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fix.rpt
-puts "hold repair: [dict size $holds] endpoints below $::env(FBC_HOLD_MARGIN) ps at the fast corner alone, $inserted buffers, $short held back by setup, $unfound ports or names not found"
+puts "hold repair: [dict size $holds] endpoints below $::env(FBC_GRT_HOLD_MARGIN) ps at the fast corner alone, $inserted buffers, $short held back by setup, $unfound ports or names not found"
 
 # Report what is left at each corner alone
 lassign [fbc_hold_measure] holds setups
@@ -91,4 +87,4 @@ set worst 0.0
 dict for {name slack} $holds {
   set worst [expr {min($worst, $slack)}]
 }
-puts [format "hold repair: %d endpoints left below %s ps, worst %.1f ps" [dict size $holds] $::env(FBC_HOLD_MARGIN) $worst]
+puts [format "hold repair: %d endpoints left below %s ps, worst %.1f ps" [dict size $holds] $::env(FBC_GRT_HOLD_MARGIN) $worst]

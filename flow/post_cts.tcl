@@ -101,14 +101,17 @@ $root setPlacementStatus PLACED
 puts [format "clock tree: root buffer at (%.1f, %.1f)" $root_x $root_y]
 
 # Read the constraints again now that the tree is built, so that the port
-# budgets count from the mean clock arrival
+# budgets count from the mean clock arrival. The parasitics come first, as
+# in sign-off, because each budget takes its reference register from the
+# clock arrivals when it is read.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set directory [pwd]
 cd [file dirname [file dirname $::env(FBC_SDC_FILE)]]
 read_sdc $::env(FBC_SDC_FILE)
 cd $directory
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Measure the tree in a session of the slow corner alone, as sign-off does.
 # With both corners loaded, arrivals behind the clock gates and on ctl_clk
@@ -141,6 +144,7 @@ proc fbc_measure {label} {
     switch -- [lindex $line 0] {
       mean { dict set result mean [lindex $line 1] [lindex $line 2] }
       port { dict set result port [lindex $line 2] [list [lindex $line 1] [lindex $line 3]] }
+      sink { dict set result sink [lindex $line 2] [list [lindex $line 1] [lindex $line 3]] }
     }
   }
   close $handle
@@ -206,12 +210,24 @@ puts [format "clock tree: ctl_clk %.1f ps after clk, %d delay buffers taken from
 estimate_parasitics -placement
 set measured [fbc_measure "divider balanced"]
 
+# Stitch the scan chains again by clock arrival
+set ::fbc_scan_arrivals [dict get $measured sink]
+set ::fbc_scan_means [dict get $measured mean]
+source $::env(FBC_FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair setup at the slow corner and hold at the fast one. The hold margin
 # is derived in the flow settings.
 set ::env(HOLD_SLACK_MARGIN) $::env(FBC_HOLD_MARGIN)
 repair_timing_helper -setup
 source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl
+
+# Free the delay cells for the hold repair only. They give two to three
+# times a BUFx2's delay for its area, and are kept out of every other repair.
+set hold_cells [get_lib_cells [lmap {cell fast slow} $::env(FBC_HOLD_CELLS) {set cell}]]
+unset_dont_use $hold_cells
 repair_timing_helper -hold
+set_dont_use $hold_cells
 unset_path_exceptions -hold -to $::fbc_control_registers
 detailed_placement
 check_placement -verbose

@@ -43,9 +43,13 @@ OWN_VARIABLES = {
     "FBC_PORT_WINDOW": "cts",
     "FBC_DELAY_CELL": "cts",
     "FBC_HOLD_MARGIN": "cts",
+    "FBC_HOLD_CELLS": "cts",
+    "FBC_SCAN_TOLERANCE": "cts",
     "FBC_LAYER_ADJUSTMENTS": "grt",
+    "FBC_GRT_HOLD_MARGIN": "grt",
     "FBC_ECO_TCL": "eco",
     "FBC_ECO_HOLD_MARGIN": "eco",
+    "FBC_ECO_ROUNDS": "eco",
     "FBC_ECO_CONSTRAINTS": "eco",
 }
 

@@ -23,7 +23,8 @@ set ::clock_tree_built 1
 cd $::env(FBC_PROJECT)
 
 # Take extracted parasitics where there are some, else estimate them with
-# the clocks defined. Either way they come before the port budgets, which
+# the clocks defined and propagated, since the placement estimate gives an
+# ideal clock's nets no wire. Either way they come before the port budgets, which
 # take their reference register from the clock arrivals when they are read.
 source $::env(FBC_KIT)/setRC.tcl
 set_wire_rc -clock -layer $::env(FBC_CLOCK_LAYER)
@@ -36,6 +37,7 @@ if {$spef ne ""} {
   set parasitics "extracted"
 } else {
   read_sdc constraints/clocks_[expr {$mode eq "shift" ? "shift" : "func"}].sdc
+  set_propagated_clock [all_clocks]
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global route estimate"
