@@ -240,11 +240,15 @@ for {set round 1} {1} {incr round} {
     break
   }
 
-  # Insert the delay chains
+  # Insert the delay chains. insert_buffer appends a number to the names it
+  # is given, so the new cells are found afterwards as those not there before.
   remove_fillers
   global_route -start_incremental
   set touched {}
-  set buffers {}
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   dict for {name slack} $holds {
     set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
     lassign [fbc_hold_chain [expr {$margin - $slack}] [expr {$setup - $margin}]] cells held
@@ -260,11 +264,23 @@ for {set round 1} {1} {incr round} {
       set buffer eco_hold_[incr inserted]
       insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
         -buffer_name $buffer -net_name ${buffer}_net
-      lappend touched [$block findNet ${buffer}_net]
-      lappend buffers $buffer
+    }
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend buffers [$inst getName]
+      lappend touched [[$inst findITerm Y] getNet]
     }
   }
   puts "eco: round $round: [llength $buffers] cells inserted, $short endpoints held back by setup so far, $unfound ports or names not found"
+  if {![llength $buffers]} {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    puts "eco: round $round: no endpoint can take a cell, so the repair stops"
+    break
+  }
 
   # Place the new cells with every other cell locked, since a cell that
   # moves under its wires leaves spacing violations that the router does not
@@ -273,7 +289,7 @@ for {set round 1} {1} {incr round} {
   # and the router then stops on those pins (DRT-1231).
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
