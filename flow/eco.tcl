@@ -124,6 +124,7 @@ proc eco_swap_slews {} {
     }
   }
   puts "eco: [dict size $drivers] drivers of nets over their slew limit, $swapped swapped to SLVT"
+  return $swapped
 }
 
 # Give the pins of DRT-1231 messages, from the router's message and the log
@@ -220,13 +221,18 @@ set rounds $::env(FBC_ECO_ROUNDS)
 set inserted 0
 set short 0
 set unfound 0
+set repaired 0
 for {set round 1} {1} {incr round} {
+  # Swap the slew drivers first, since a faster driver can take hold from
+  # the paths behind it
   eco_extract
+  if {[eco_swap_slews]} {
+    write_db $scratch.odb
+  }
   lassign [eco_measure $margin 200] holds setups
   set worst [expr {[dict size $holds] ? [tcl::mathfunc::min {*}[dict values $holds]] : $margin}]
   puts [format "eco: round %d: %d endpoints below %s ps of hold at the fast corner, worst %.1f ps" \
     $round [dict size $holds] $margin $worst]
-  eco_swap_slews
   if {![dict size $holds]} {
     break
   }
@@ -312,11 +318,12 @@ for {set round 1} {1} {incr round} {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   eco_route $round
+  incr repaired
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
 }
-puts "eco: $inserted cells in [expr {min($round, $rounds)}] rounds"
+puts "eco: $inserted cells in $repaired rounds of repair"
 
 file delete $scratch.odb $scratch.spef $scratch.tcl
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -11,8 +11,11 @@ read_sdc $::env(FBC_SDC_FILE)
 cd $directory
 set_propagated_clock [all_clocks]
 
-# Repair slews and setup at the slow corner
+# Repair slews and setup at the slow corner. Slews are repaired to 10%
+# under the limit, because after routing some nets came out over it (8 in
+# one trial, the worst by 0.7 ps) where this estimate had them under it.
 global_route -start_incremental
+set ::env(SLEW_MARGIN) 10
 repair_design_helper
 repair_timing_helper -setup
 detailed_placement

@@ -46,6 +46,52 @@ proc fbc_scan_sinks {net} {
   return $sinks
 }
 
+# Give the load to move onto a new last flop: the port itself, or the input
+# of the buffer chain that drives only the port. A buffer whose output also
+# feeds logic stays where it is, with its loads.
+proc fbc_port_tail {bterm} {
+  set load $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL" || ![fbc_is_buffer [$driver getInst]]} {
+      return $load
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+}
+
+# List the driver of every input pin and output port but the scan inputs
+# and scan outputs, by name
+proc fbc_functional_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set source [expr {$driver eq "NULL" ? [$net getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        dict set drivers [$bterm getName] $source
+      }
+    }
+  }
+  return $drivers
+}
+
 # Return 1 when a flop's D comes from an input port through buffers only
 proc fbc_samples_port {inst} {
   set net [[$inst findITerm D] getNet]
@@ -99,7 +145,7 @@ for {set index 0} {$index < $::env(FBC_SCAN_CHAINS)} {incr index} {
       if {$target ne "scan_out\[$index\]"} {
         utl::error FLW 963 "scan order: chain $index ends on $target"
       }
-      set tail $load
+      set tail [fbc_port_tail [$block findBTerm $target]]
       break
     }
     if {$head eq ""} {
@@ -126,6 +172,9 @@ proc fbc_leaf {inst} {
   return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
 }
 
+# Keep every functional connection as it is
+set functional [fbc_functional_drivers]
+
 # Order each chain and stitch it again. The chains were stitched by location
 # before the tree existed, so neighbours often sit on leaf nets whose clocks
 # arrive tens of ps apart, and each shift step whose capturing flop is
@@ -143,6 +192,7 @@ set total_before 0.0
 set total_after 0.0
 set total_climbs 0
 set released {}
+set tails {}
 foreach chain $chains {
   lassign $chain index flops head tail
 
@@ -258,6 +308,9 @@ foreach chain $chains {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  if {[string match *dbITerm $tail]} {
+    lappend tails "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+  }
   $tail connect $previous
 
   set before [fbc_stitch_length $flops]
@@ -289,6 +342,18 @@ while {[llength $released]} {
     lappend released $input
   }
 }
+# Check that only scan inputs and scan outputs changed drivers, besides the
+# inputs of port-only buffers moved with scan_out
+set moved {}
+dict for {pin source} [fbc_functional_drivers] {
+  if {[dict exists $functional $pin] && [dict get $functional $pin] ne $source && [lsearch -exact $tails $pin] < 0} {
+    lappend moved "$pin from [dict get $functional $pin] to $source"
+  }
+}
+if {[llength $moved]} {
+  utl::error FLW 967 "scan order: [llength $moved] functional inputs changed driver, first: [lindex $moved 0]"
+}
+
 puts $report [format "total: %d climbs, stitch length %.0f um before and %.0f um after, %d unloaded buffers removed" \
   $total_climbs $total_before $total_after $removed]
 close $report
