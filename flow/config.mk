@@ -126,6 +126,12 @@ export FBC_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FBC_HOLD_MARGIN = 10
 export FBC_GRT_HOLD_MARGIN = 6
 
+# No hold repair may take a path's setup slack at the slow corner below 5%
+# of the period. A delay cell on an input port's path before its fanout
+# split took 76 ps from its setup paths in one trial, which then signed off
+# at +43.9 ps.
+export FBC_SETUP_FLOOR = 59
+
 # Hold repair delay cells, each with its least fast and most slow delay in
 # ps into 0.36 to 1.44 fF (Liberty, LVT). The platform bars the HB cells with
 # every other *xp* cell. Per ps of hold at the fast corner, HB4xp67 takes

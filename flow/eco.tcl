@@ -257,7 +257,7 @@ for {set round 1} {1} {incr round} {
   }
   dict for {name slack} $holds {
     set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
-    lassign [fbc_hold_chain [expr {$margin - $slack}] [expr {$setup - $margin}]] cells held
+    lassign [fbc_hold_chain [expr {$margin - $slack}] [expr {$setup - $::env(FBC_SETUP_FLOOR)}]] cells held
     incr short $held
     set pin [fbc_find_pin $name]
     if {$pin eq "NULL"} {

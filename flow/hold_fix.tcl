@@ -55,7 +55,7 @@ foreach inst [get_cells *] {
 
 # Delay each data input whose hold slack at the fast corner is below the
 # margin by a chain of delay cells, as long as the setup slack at the slow
-# corner stays above the margin
+# corner stays above its floor
 source $::env(FBC_FLOW_DIR)/hold_cells.tcl
 lassign [fbc_hold_measure] holds setups
 set inserted 0
@@ -64,7 +64,7 @@ set unfound 0
 global_route -start_incremental
 dict for {name slack} $holds {
   set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 200.0}]
-  lassign [fbc_hold_chain [expr {$::env(FBC_GRT_HOLD_MARGIN) - $slack}] [expr {$setup - $::env(FBC_GRT_HOLD_MARGIN)}]] cells held
+  lassign [fbc_hold_chain [expr {$::env(FBC_GRT_HOLD_MARGIN) - $slack}] [expr {$setup - $::env(FBC_SETUP_FLOOR)}]] cells held
   incr short $held
   set pin [fbc_find_pin $instances $name]
   if {$pin eq "NULL"} {

@@ -226,7 +226,10 @@ source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl
 # times a BUFx2's delay for its area, and are kept out of every other repair.
 set hold_cells [get_lib_cells [lmap {cell fast slow} $::env(FBC_HOLD_CELLS) {set cell}]]
 unset_dont_use $hold_cells
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(FBC_SETUP_FLOOR)
 repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 set_dont_use $hold_cells
 unset_path_exceptions -hold -to $::fbc_control_registers
 detailed_placement

@@ -68,18 +68,20 @@ proc fbc_port_tail {bterm} {
   }
 }
 
-# List the driver of every input pin and output port but the scan inputs
-# and scan outputs, by name
+# List the source of every input pin of a cell other than a buffer, and of
+# every output port, by name, leaving out the scan inputs and scan outputs.
+# The source is the first driver that is not a buffer, so that a buffer moved
+# from one driver to another shows at the pins behind it.
 proc fbc_functional_drivers {} {
+  set sources {}
   set drivers {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set driver [$net getFirstOutput]
-    set source [expr {$driver eq "NULL" ? [$net getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    set source [fbc_source $net]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && ![fbc_is_buffer [$iterm getInst]]} {
         dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
       }
     }
@@ -90,6 +92,23 @@ proc fbc_functional_drivers {} {
     }
   }
   return $drivers
+}
+
+proc fbc_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![fbc_is_buffer $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "[$inst getName]/A"
+    }
+  }
 }
 
 # Return 1 when a flop's D comes from an input port through buffers only
@@ -192,7 +211,6 @@ set total_before 0.0
 set total_after 0.0
 set total_climbs 0
 set released {}
-set tails {}
 foreach chain $chains {
   lassign $chain index flops head tail
 
@@ -308,9 +326,6 @@ foreach chain $chains {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  if {[string match *dbITerm $tail]} {
-    lappend tails "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
-  }
   $tail connect $previous
 
   set before [fbc_stitch_length $flops]
@@ -342,11 +357,10 @@ while {[llength $released]} {
     lappend released $input
   }
 }
-# Check that only scan inputs and scan outputs changed drivers, besides the
-# inputs of port-only buffers moved with scan_out
+# Check that no pin but the scan inputs and scan outputs changed its source
 set moved {}
 dict for {pin source} [fbc_functional_drivers] {
-  if {[dict exists $functional $pin] && [dict get $functional $pin] ne $source && [lsearch -exact $tails $pin] < 0} {
+  if {[dict exists $functional $pin] && [dict get $functional $pin] ne $source} {
     lappend moved "$pin from [dict get $functional $pin] to $source"
   }
 }

@@ -44,6 +44,7 @@ OWN_VARIABLES = {
     "FBC_DELAY_CELL": "cts",
     "FBC_HOLD_MARGIN": "cts",
     "FBC_HOLD_CELLS": "cts",
+    "FBC_SETUP_FLOOR": "cts",
     "FBC_SCAN_TOLERANCE": "cts",
     "FBC_LAYER_ADJUSTMENTS": "grt",
     "FBC_GRT_HOLD_MARGIN": "grt",
