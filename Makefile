@@ -28,7 +28,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all flow kit synth floorplan global-place place check-floorplan check-withdrawn \
 	cts grt route eco final gds layout views clock-report timing-report route-drc vt-share utilization \
-	layout-checks \
+	layout-checks hold-breakdown \
 	signoff-early fourstate scan-shift picture signoff ci times clean-flow clean
 
 all: flow
@@ -147,6 +147,19 @@ timing-report:
 	    || { tail -n 5 $(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^timing:" $(REPORTS)/$(TIMING_STAGE)_timing_$${mode}_$$corner.log; \
 	done
+
+# Hold buffers of the final layout by the paths that they repair, with their
+# area, their power on sign-off's workload activity at TT and the hold slack
+# without them at FF, from the stage databases and the last sign-off run
+hold-breakdown:
+	@mkdir -p $(BUILD)/hold_breakdown
+	FBC_PROJECT=$(PROJECT) FBC_RESULTS=$(RESULTS) FBC_LOGS=$(LOGS) FBC_KIT=$(KIT) \
+	FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
+	FBC_FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	FBC_TT_LIBS="$$($(ORFS) print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	FBC_ACTIVITY=$(BUILD)/signoff/paulownia_fbc/activity/activity.tcl FBC_SIGNOFF=$(BUILD)/signoff/paulownia_fbc \
+	FBC_WORK=$(BUILD)/hold_breakdown FBC_REPORT=$(BUILD)/hold_breakdown/hold_breakdown.txt FBC_JOBS=3 \
+	$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/hold_breakdown.tcl
 
 # Violations that the detailed router left
 route-drc:
