@@ -635,11 +635,19 @@ gate open, so every flop shifts on ``clk``.
      - layout 5dcfa2b, ``make scan-shift``
 
 ``flow/scan_chains.tcl`` reports the same lengths when it stitches the
-chains (``scan_chains.txt`` in the flow's reports). The flops are split by location into four columns and each column
-into four rows, and each chain runs north up the west half of its region and
-back south down the east half, so that it starts and ends near the south
-edge. No chain ends on a flop that samples an input port, as a
-synchroniser's first stage would.
+chains at placement (``scan_chains.txt`` in the flow's reports). The flops
+are split by location into four columns and each column into four rows,
+one chain to a region. Once the clock tree is built, ``flow/scan_order.tcl``
+stitches each chain again with the same flops and ports
+(``scan_order.txt``). It walks the chain's leaf clock nets from the latest
+clock arrival at the slow corner, each time to the nearest leaf within
+5 ps of the latest left, and through each leaf from flop to nearest flop,
+so that a capturing flop is rarely clocked later than the flop that shifts
+into it. The first and last flops, which time against ``scan_in`` and
+``scan_out``, are picked near their clock's mean arrival. No chain ends on
+a flop that samples an input port, as a synchroniser's first stage would.
+The order is therefore not a function of location alone, and a test
+program must take it from the netlist.
 
 Power
 -----

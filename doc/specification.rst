@@ -453,9 +453,12 @@ Modes and test
 
 The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode``
 and ``scan_en`` are high, every clock gate is open, and ``clk`` runs at
-100 MHz. Every flop is a scan flop, in 16 chains balanced by length and
-stitched by location. The chains and the scan ports ``scan_in[15:0]`` and
-``scan_out[15:0]`` are connected by the flow after synthesis. In the RTL the
+100 MHz. Every flop is a scan flop, in 16 chains balanced by length. Each
+chain takes the flops of one region of the placed core, and is stitched
+again once the clock tree is built, in order of falling clock arrival, so
+that few shift paths need hold buffers. The chains and the scan ports
+``scan_in[15:0]`` and ``scan_out[15:0]`` are connected by the flow after
+synthesis. In the RTL the
 scan outputs are tied low.
 
 Floorplan
