@@ -625,21 +625,28 @@ lappend sessions [list power [with power {*}$common]]
 run_sessions $sessions
 
 # Reconcile the counts with the logs
-proc log_count {path pattern} {
+proc log_count {path pattern {absent fail}} {
   set handle [open $path]
   set text [read $handle]
   close $handle
   set counts [lmap {match count} [regexp -all -inline $pattern $text] {set count}]
   if {![llength $counts]} {
+    if {$absent eq "zero"} {
+      say "no line matching '$pattern' in $path, so that repair counts 0"
+      return 0
+    }
     fail "no line matching '$pattern' in $path"
   }
   return [tcl::mathop::+ {*}$counts]
 }
+
+# From release 1.1 on, the flow's own repair after global route is skipped
+# (SKIP_INCREMENTAL_REPAIR), and the ECO reports its cells round by round
 set logged [dict create \
   post_tree [log_count $logs/4_1_cts.log {RSZ-0032\] Inserted ([0-9]+) hold buffers}] \
-  route_repair [log_count $logs/5_1_grt.log {RSZ-0032\] Inserted ([0-9]+) hold buffers}] \
+  route_repair [log_count $logs/5_1_grt.log {RSZ-0032\] Inserted ([0-9]+) hold buffers} zero] \
   hold_fix [log_count $logs/5_1_grt.log {hold repair: [0-9]+ endpoints [^\n]*, ([0-9]+) buffers}] \
-  eco [log_count $logs/5_4_eco.log {eco: ([0-9]+) buffers}]]
+  eco [log_count $logs/5_4_eco.log {eco: (?:round [0-9]+: )?([0-9]+) (?:buffers|cells inserted)}]]
 set present {}
 foreach stage $stages {
   dict set present $stage {}
