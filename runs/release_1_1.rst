@@ -1,0 +1,124 @@
+Release 1.1: hold repair at its causes
+======================================
+
+Release 1.0 (0309dfb) signed off with 5,445 hold buffers, 9% of its placed
+cells. runs/hold_buffers.rst sorts them: three quarters delay scan shift
+paths, a sixth the SRAM inputs. Two causes stand out there. The scan
+chains were stitched by location before the clock tree existed, so 2,829
+of the 2,831 repaired shift pairs launch and capture on different leaf
+nets, where the 5% on-chip variation of two clock branches takes about
+25 ps against a flop's 26 ps of clock-to-output delay at FF. And every
+repair used ``BUFx2``, 12 ps at FF a cell. runs/hold_margin.rst measures
+how far hold moves from each stage's estimate to the extracted layout, and
+runs/route_readback.rst finds why the ECO had to route every net again.
+Release 1.1 changes the flow only: RTL, outline, pins, modes and targets
+are those of 1.0.
+
+Changes
+-------
+
+- ``flow/scan_order.tcl`` stitches each chain again once the tree is
+  built, with the same flops and ports. It walks the chain's leaf nets
+  from the latest clock arrival, each time to the nearest leaf within 5 ps
+  of the latest left, and each leaf from flop to nearest flop. The first
+  and last flops, which time against ``scan_in`` and ``scan_out``, are
+  picked near the clock's mean. The script stops if any pin but a scan
+  input or scan output changed its source.
+- The post-tree repair may use ``HB1xp67`` and ``HB4xp67``, which the
+  platform bars with every other ``*xp*`` cell. Per ps of hold at FF,
+  ``HB4xp67`` takes 0.0034 um2 against ``BUFx2``'s 0.0060. The post-route
+  fix and the ECO build their chains from the same two cells.
+- Margins come from runs/hold_margin.rst: 10 ps after the tree and 6 ps
+  after global route, the falls to extraction that 99% of the endpoints
+  stay within, and 5 ps in the ECO on the extracted layout.
+- No hold repair takes a path's setup slack at SS below 59 ps, 5% of the
+  period (``FBC_SETUP_FLOOR``).
+- The post-tree script estimates parasitics before it reads the SDC again,
+  as sign-off does, because each port budget takes its reference register
+  when it is read. The global-route stage skips the flow's own repair,
+  which timed from the SDC read before parasitics, and reads the SDC again
+  on the global-route parasitics before its slew, setup and hold repairs.
+  Slews are repaired there to 10% under the limit.
+- ``flow/timing_report.tcl`` propagates the clocks before a placement
+  estimate, which left the tree without wire.
+- The ECO measures ``func`` and ``shift`` at SS and FF in four sessions side
+  by side, swaps slew drivers to SLVT, repairs hold to 5 ps at FF, and
+  routes only the nets that it touched, in up to three rounds until a
+  measurement of the new route finds nothing under 5 ps. The router runs
+  with the clock trunks' non-default rule lifted from every routed net and
+  put back afterwards, because a new session reads the trunks' own
+  ``TAPER`` vias under the rule as spacing errors
+  (runs/route_readback.rst).
+
+Trials
+------
+
+The first trial ran on the working tree in ``build/`` from the release 1.0
+placement, with the chains stitched strictly latest leaf first, margins of
+10 ps after the tree and after global route, and no setup floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - After the tree
+     - Release 1.0
+     - Latest leaf first
+     - Nearest leaf within 5 ps
+   * - Hold endpoints under 10 ps (both corners)
+     - 3,328
+     - 793
+     - 1,009
+   * - Cells from the post-tree repair
+     - 4,900 ``BUFx2``
+     - 628
+     - 830
+   * - Stitch length (um)
+     - 35,900
+     - 46,072
+     - 27,023
+   * - Slew repairs after global route
+     - 0
+     - 29 nets, 65 ``BUFx6f``
+     - 4 nets, 8 buffers
+
+Taken strictly latest first, the stitches grew by a quarter and 29 scan
+flop outputs needed slew buffers. With the tolerance they are a quarter
+shorter than in 1.0, for 200 more cells after the tree. The post-route fix
+took 81 cells at 10 ps and 18 at 6 ps.
+
+The first trial routed clean in 72 minutes. Its ECO, routing only the
+touched nets, found 2 endpoints under 5 ps, inserted 2 cells and routed
+clean in two passes of the router. The next round found a new endpoint at
+1.1 ps: the first round had swapped 8 slew drivers to SLVT after measuring
+hold, and one of them drove a scan input. The second round's 2 cells
+routed clean, and the third measurement found nothing under 5 ps. Each
+round took about 25 minutes: 5 for the extraction and the four timing
+sessions, 4.5 for pin access and 16 for the router's two passes over the
+die.
+
+Sign-off failed the first trial::
+
+    fail registers: 3 of 11045 registers' next states differ from the synthesised netlist: g_lane[1].u_lane.u_queue.entry_data[1][114], u_packer.m_pay_tdata[114], u_packer.skid_data[114]
+    fail final/test=workload: ... payload byte 46 is 50, expected 54
+    fail slew/func/SS: 2 pins over; worst u_packer/_2551_/B 0.3207 ns (at most 0.32)
+    fail setup_slack_ns: 0.043898, recorded as 0.084099 (within 0.0235)
+
+The chain's tail had moved the first load on the old last flop's output
+that led to ``scan_out``. On chain 6 that load was a buffer that also fed
+logic, so the logic took the new last flop's value, bit 114 of a queue
+entry. The script now moves only the port or a buffer chain that drives the
+port alone. Its new check compares each pin's first driver that is not a
+buffer. With the faulty tail put back it stopped::
+
+    [ERROR FLW-0967] scan order: 1 functional inputs changed driver, first: g_lane\[1\].u_lane/_10719_/A from g_lane\[1\].u_lane/u_queue\/entry_data\[1\]\[114\]$_DFFE_PP_/QN to g_lane\[0\].u_lane/u_coder\/read_plane_select\[3\]$_SDFF_PP0_/QN
+
+Its first form, which compared direct drivers, did not stop on the same
+fault.
+
+Setup was +43.9 ps, against +84.1 ps in 1.0, on the same path from
+``m_pay_tready``. The post-tree repair had put an ``HB4xp67`` (75.8 ps at
+SS) on the port's net ahead of its fanout, for a hold path on another
+branch. That led to the setup floor. The slew miss was a net 0.7 ps over,
+whose driver the ECO had already swapped to SLVT; slews are now repaired
+with a margin after global route.
