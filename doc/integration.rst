@@ -16,20 +16,21 @@ run in a Source column:
 
    * - Source
      - Run
-   * - release 0309dfb
-     - The release run: ``make signoff`` from a fresh clone of commit
-       0309dfb (release 1.0), its layout
+   * - release 2d39996
+     - The release run of release 1.1: ``make signoff`` from a fresh clone
+       of commit 2d39996, its layout
        (``build/flow/results/asap7/paulownia_fbc/base/6_final.odb``) read by
-       ``make clock-report`` and its sign-off run, which ended in
-       ``SIGNOFF PASS`` (runs/closure.rst).
+       ``flow/clock_report.tcl`` and ``make scan-shift``, and its sign-off
+       run, in which every check of the design passed
+       (runs/release_1_1.rst).
    * - layout 5dcfa2b
      - The routed layout of commit 5dcfa2b with its ECO, read directly or by
        ``make scan-shift`` on it. Its pins, chains and supply straps are
-       placed by the same scripts as in the release run.
+       placed by the same scripts as in release 1.1.
    * - sign-off 7def906
      - ``signoff run signoff/paulownia_fbc.toml`` at commit 7def906 on that
        layout, which ended in ``SIGNOFF PASS``. Its power per macro is
-       within 0.1% of the release run's total.
+       within 0.1% of the release run's macro total (6.62 mW in both).
 
 Clocks
 ------
@@ -95,41 +96,44 @@ clock at the block's mean arrival.
      - Source
    * - ``clk``
      - SS
-     - 277.7
-     - 302.2
-     - 252.3
-     - 52.5
+     - 277.5
+     - 301.2
+     - 252.1
+     - 52.1
      - 350
-     - release 0309dfb, ``6_final_clocks_slow.rpt``
+     - release 2d39996, ``6_final_clocks_slow.rpt``
    * - ``ctl_clk``
      - SS
-     - 258.8
-     - 280.1
-     - 255.9
-     - 5.3
+     - 259.7
+     - 281.2
+     - 256.2
+     - 6.3
      - 420
-     - release 0309dfb, ``6_final_clocks_slow.rpt``
+     - release 2d39996, ``6_final_clocks_slow.rpt``
    * - ``clk``
      - FF
-     - 192.9
-     - 208.3
-     - 170.3
-     - 41.7
+     - 195.4
+     - 211.1
+     - 170.2
+     - 44.4
      -
-     - release 0309dfb, ``6_final_clocks_fast.rpt``
+     - release 2d39996, ``flow/clock_report.tcl`` at FF
    * - ``ctl_clk``
      - FF
-     - 176.2
-     - 189.8
-     - 173.4
-     - 5.2
+     - 177.6
+     - 191.4
+     - 174.0
+     - 6.5
      -
-     - release 0309dfb, ``6_final_clocks_fast.rpt``
+     - release 2d39996, ``flow/clock_report.tcl`` at FF
 
-The release run's sign-off measured the same mean arrivals at SS and FF,
-and 198.2 ps (``clk``) and 201.5 ps (``ctl_clk``) at TT. It gave a skew of
-50.2 ps and put every port register of ``func`` within 23.1 ps of its
-clock's mean arrival.
+The release run's sign-off measured 198.1 ps (``clk``) and 202.0 ps
+(``ctl_clk``) at TT and a skew of 52.1 ps. Four of the packer's output
+registers (``m_pay_tdata[10]``, ``m_pay_tdata[5]``, ``m_pay_tuser[2]`` and
+``m_pay_tuser[38]``) are up to 25.3 ps after the mean at SS and 25.1 ps at
+FF, over the 25 ps that DR-11 allows, so the output budget of
+``m_pay_tdata`` and ``m_pay_tuser`` is 0.3 ps shorter than specified for
+them. Every other port register is within the window.
 
 Resets
 ------
@@ -253,9 +257,9 @@ from ``at_mean_arrival``: before the clock tree it is the ideal clock, and
 after it a register whose clock arrives at the mean, given to each
 ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. In the
 hand-off SDC these registers are
-``g_lane[1].u_lane/u_slots/hold_data[52]$_DFF_P_/CLK`` for ``clk`` and
-``u_control/s_axil_rdata[5]$_SDFFCE_PN0P_/CLK`` for ``ctl_clk``, chosen at
-SS on the layout 5dcfa2b. Minimum delays are 0 ps throughout, so every port
+``u_tile_assembler/tile_user[11]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_control/read_ready$_SDFF_PP0_/CLK`` for ``ctl_clk``, chosen at SS on
+the layout of release 2d39996. Minimum delays are 0 ps throughout, so every port
 keeps a hold check.
 
 .. list-table::
@@ -628,11 +632,11 @@ gate open, so every flop shifts on ``clk``.
    * - 0 to 6, 8 to 14
      - 690
      - as shifted in
-     - layout 5dcfa2b, ``make scan-shift``
+     - release 2d39996, ``make scan-shift``
    * - 7, 15
      - 691
      - inverted
-     - layout 5dcfa2b, ``make scan-shift``
+     - release 2d39996, ``make scan-shift``
 
 ``flow/scan_chains.tcl`` reports the same lengths when it stitches the
 chains at placement (``scan_chains.txt`` in the flow's reports). The flops
@@ -696,7 +700,7 @@ Power and IR drop
 Power was taken on the workload test of the testbench (``test=workload``,
 9,869.6 ns, the sustained run at the worst-case content), at TT and 0.7 V
 in ``func``, with the activity of that run annotated on 100% of the
-209,431 pins of the final layout. Static IR drop was then solved on each
+200,267 pins of the final layout. Static IR drop was then solved on each
 rail with every M9 strap held at the supply, so it is the block's own drop.
 
 .. list-table::
@@ -707,31 +711,31 @@ rail with every M9 strap held at the supply, so it is the block's own drop.
      - Value
      - Source
    * - Total power on the workload run
-     - 29.36 mW
-     - release 0309dfb
+     - 29.10 mW
+     - release 2d39996
    * - Internal, switching, leakage, the specified macro power aside
-     - 16.24, 6.42, 0.11 mW
-     - release 0309dfb
+     - 16.05, 6.35, 0.10 mW
+     - release 2d39996
    * - Clock, sequential, combinational, the macros aside
-     - 8.08, 11.13, 3.53 mW
-     - release 0309dfb
+     - 8.07, 11.16, 3.25 mW
+     - release 2d39996
    * - Macros (the specified figures plus their outputs' switching)
      - 6.62 mW
-     - release 0309dfb
+     - release 2d39996
    * - Energy of the workload run
-     - 289.7 nJ
-     - release 0309dfb
+     - 287.2 nJ
+     - release 2d39996
    * - IR drop on ``VDD``
      - 5.69 mV, 0.81%
-     - release 0309dfb, worst at (87.804, 83.43) um
+     - release 2d39996, worst at (87.804, 83.43) um
    * - IR drop on ``VSS``
-     - 5.67 mV, 0.81%
-     - release 0309dfb, worst at (87.804, 28.08) um
+     - 6.91 mV, 0.99%
+     - release 2d39996, worst at (87.804, 28.08) um
 
 The specification allows 2% on each rail. Drops in a hierarchy add, so the
 drop of your grid from the bumps to the block's M9 pins must fit in what
 your chip's limit leaves after the block's share. With a limit of 2% at
-the block's cells, that leaves your grid 1.19% (8.3 mV at 0.7 V) at this
+the block's cells, that leaves your grid 1.01% (7.1 mV at 0.7 V) at this
 power. Note that the block's figure assumes every M9 strap at the supply,
 so a chip grid that feeds only some of them raises the block's own drop
 too.

@@ -126,5 +126,23 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 ECO router, 0 deck
      - 57.3% of the core
+   * - Release 1.1 trial, chains latest leaf first (release_1_1.rst)
+     - 293910f and 63e7a6d's ECO, chain order uncommitted
+     - GDS, ECO in two rounds and the whole sign-off run
+     - +43.9
+     - 0
+     - +5.3
+     - 0
+     - 0 router, 0 ECO router; sign-off failed equivalence
+     - 8,126.6 um2 of cells
+   * - Release 1.1 (release_1_1.rst)
+     - 2d39996
+     - GDS, ECO in two rounds, views and the whole sign-off run
+     - +47.1
+     - 0
+     - +5.0 (``shift`` +5.0)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,138.2 um2 of cells
 
 The function checks are recorded in function_checks.rst.

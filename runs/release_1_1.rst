@@ -122,3 +122,113 @@ SS) on the port's net ahead of its fanout, for a hold path on another
 branch. That led to the setup floor. The slew miss was a net 0.7 ps over,
 whose driver the ECO had already swapped to SLVT; slews are now repaired
 with a margin after global route.
+
+Release run
+-----------
+
+A fresh clone of 2d39996 into ``/work/rel11``, beside the locked limits,
+with ``build/`` linked to an empty folder under ``/var/cache``, ran one
+``make signoff`` on 8 cores (``CPUS=0-7``) in 8,438 s (2 h 21 min). It
+ended::
+
+    FAIL  record       17 of 19 items passed, 0 s
+            fail cell_area_um2: 8138.2, recorded as 8447.2 (within 169)
+            fail setup_slack_ns: 0.047145, recorded as 0.084099 (within 0.0235)
+    SIGNOFF FAIL paulownia_fbc (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed, the lock among them, and equivalence and the
+gate-level benches on the final netlist. Of the own checks, ``clocks``
+failed::
+
+    clocks: clk at slow: 11003 sinks, insertion 277.5 ps (late 301.2), skew 52.1 ps, mean 252.1 ps, worst port register +25.3 ps
+    clocks: clk: port register u_packer/m_pay_tdata[10]$_DFFE_PP_ is +25.3 ps from the mean
+
+The post-tree repair found 1,009 endpoints under 10 ps and inserted 828
+cells (its table's buffer column restarts at iteration 1,000, so the
+closing ``RSZ-0032`` line reads 19). After global route, 8 nets were
+repaired for slew and 14 endpoints were under 6 ps at FF alone, for 15
+cells. The router ended clean after 7 passes (16,581, 2,156, 1,390, 41, 5,
+5, 0). The ECO found 21 endpoints under 5 ps (worst -1.1 ps), routed 21
+cells clean, found 7 more (worst 4.2 ps), routed 7 cells clean, and then
+nothing under 5 ps: 28 cells in two rounds, in about 37 minutes between
+the end of detailed route and the fill stage.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0 (0309dfb)
+     - Release 1.1 (2d39996)
+     - Source
+   * - Hold cells
+     - 5,445 ``BUFx2``
+     - 872
+     - ``flow/hold_breakdown.tcl``
+   * - Their area (um2) and workload power (mW)
+     - 396.9, 0.353
+     - 87.2, 0.043
+     - ``flow/hold_breakdown.tcl``
+   * - Placed cells
+     - 57,941
+     - 53,381
+     - sign-off
+   * - Cell area (um2)
+     - 8,445.6
+     - 8,138.2
+     - sign-off
+   * - Workload power at TT (mW)
+     - 29.36
+     - 29.10
+     - sign-off
+   * - Leakage at TT (mW)
+     - 0.106
+     - 0.101
+     - sign-off
+   * - Setup at SS (ps)
+     - +84.1
+     - +47.1
+     - sign-off
+   * - Hold at FF, ``func`` and ``shift`` (ps)
+     - +3.8
+     - +5.0
+     - sign-off
+   * - Hold at SS (ps)
+     - +22.8
+     - +4.2
+     - sign-off
+   * - Skew at SS (ps)
+     - 50.2
+     - 52.1
+     - sign-off
+   * - Worst port register at SS (ps)
+     - 23.1
+     - 25.3
+     - ``make clock-report``
+   * - IR drop (mV)
+     - 5.69
+     - 6.91 (``VSS`` at ``macro_clock_6``)
+     - sign-off
+   * - Wire length (um)
+     - 343,581
+     - 339,967
+     - sign-off
+   * - Wall time of ``make signoff``
+     - 10,842 s
+     - 8,438 s
+     - release runs
+
+Setup
+-----
+
+All 19 setup paths under 59 ps at SS run from ``m_pay_tready`` through
+``u_packer/hold7293``, an ``HB4xp67`` that the post-tree repair put on the
+inverted port signal ahead of an ``AO32x2`` with a fanout of 20, for hold
+on a short branch. It takes 76.3 ps at SS. The setup floor held in the
+post-tree estimate, where the worst setup after the repair was +64.4 ps,
+but the extraction reads this path about 20 ps worse. Release 1.0 had no
+hold cell on this path and +84.1 ps.
+

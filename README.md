@@ -11,58 +11,95 @@ SRAM for the length headers.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.0 (`make picture` on
-`6_final.odb`): the wavelet and assembler in the west third, lanes 0 and 1
+The picture is the routed design of release 1.1 (`make picture` on
+its `6_final.odb`): the wavelet and assembler in the west third, lanes 0 and 1
 along the north edge and lane 2 along the south edge, each lane's two banks
 facing each other across a 20 um channel, and the header SRAM at the east
 edge.
 
+## Release 1.1
+
+Release 1.1 is commit `2d39996`. It takes the hold repair of release 1.0
+back to its causes, with the RTL, outline, pins, modes and targets of 1.0
+and the testbench as locked. A fresh clone of it, with `build/` linked to
+an empty folder, built every stage, the hand-off views and the own checks
+in one `make signoff` of 2 hours 21 minutes on 8 cores. It ended
+`SIGNOFF FAIL paulownia_fbc (not signed off): 29 passed; failed: record`,
+with the lock compared. Every other sign-off check passed, and of the own
+checks all but `clocks` (below). `record` failed
+because the release moved two of the figures that runs/signoff.csv held
+from 1.0, as it set out to: cell area from 8,447 to 8,138 um2 and setup
+slack from +84.1 to +47.1 ps. `signoff run --record` on the same build then
+renewed runs/signoff.csv (commit 1424e5f), and ended `SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. A clean
+run of the commit with the renewed file was not made. CI passed on the
+release's flow (7 passed, 0 failed, 843 s, on 8622d20).
+
+What changed since release 1.0 (runs/release_1_1.rst):
+
+- The scan chains are stitched again once the clock tree is built, leaf
+  clock net by leaf clock net from the latest arrival, so that a shift
+  path rarely ends on a flop clocked later than the one that launches it.
+  Each chain keeps its flops, its ports and its length.
+- Hold repair may use the delay cells `HB1xp67` and `HB4xp67`, keeps a
+  floor of 59 ps of setup slack at SS in its own view of the timing, and
+  works to margins measured on release 1.0 (runs/hold_margin.rst).
+- The post-tree and post-route repairs read the constraints after the
+  parasitics, as sign-off does.
+- The ECO measures the routed layout again after each route and repairs in
+  up to three rounds until every endpoint has 5 ps of hold at FF in `func`
+  and `shift`. It routes only the nets that it touched, with the clock
+  trunks' rule lifted while the router runs (runs/route_readback.rst).
+
+Open, each in `signoff/pending`:
+
+- Setup slack at SS is +47.1 ps, under the +59 ps (5% of the period) that
+  this release was to keep. The post-tree repair put an `HB4xp67`
+  (76 ps at SS) on `m_pay_tready`'s path ahead of a fanout of 20, for hold
+  on another branch. The setup floor held in the post-tree estimate, which
+  read that path about 20 ps better than the extraction.
+- Four of the packer's `m_pay_tdata` and `m_pay_tuser` output registers
+  are +25.1 to +25.3 ps from the clock's mean arrival at SS, over the 25 ps
+  of DR-11 (`make clock-report`). Sign-off's clocks check passed, and it
+  reports a port skew of 26.8 ps (27.1 ps at 1.0).
+
 ## Release 1.0
 
-Release 1.0 is commit `0309dfb`. A fresh clone of it, with `build/` linked
-to an empty folder, built every stage, the hand-off views and the own
-checks, and signed off in one `make signoff` of 3 hours 1 minute on 8 cores, ending
-`SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`.
-The clone was made at the parent commit `71bb072` and moved to `0309dfb`,
-which changes only `flow/eco.tcl`, while detailed route ran, before the ECO
-stage read it. The run is recorded in [runs/closure.rst](runs/closure.rst),
-and CI passed on the commit (7 passed, 0 failed, 862 s). `lock` was not
-applicable in the clone, which has no copy of the locked limits beside it;
-it passes in this checkout. The RTL is frozen
-at commit `ee29eb8`, and the outline with it: a die of 178.038 x 111.240 um
-and a core of 173.718 x 106.920 um, which the netlist fills to 54.0% with
-the macros.
-
-Nothing is open in sign-off: `signoff/pending` does not exist, and every
-check passed or had nothing to judge. The ECO stage held every endpoint to
-5 ps of hold at FF as it measured before routing again, and the reroute
-left the worst at 3.8 ps (see runs/closure.rst).
+Release 1.0 is commit `0309dfb`, signed off by one `make signoff` from a
+fresh clone (3 hours 1 minute, `SIGNOFF PASS`, runs/closure.rst). It stays
+buildable: check the commit out in a work tree of its own, link its
+`build/` to an empty folder, and run `make signoff` there, for example
+`git worktree add ../paulownia-1.0 0309dfb`.
 
 ## Targets and results
 
-Every figure is from the release run of `0309dfb`.
+Every figure is from the release run of `2d39996`, with release 1.0's
+(`0309dfb`) beside it where this release was to move it.
 
 | Target | Specified | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 850 MHz (1176 ps) | setup slack +84.1 ps at SS (`func`), sign-off | release run |
-| Hold | >= 0 at every corner | +3.8 ps worst at FF in `func` and `shift` (sign-off), after the ECO's 31 hold buffers | release run |
-| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.24 ns (SS), hold +21.0 ps (FF), clock gates' test enables +202.9 ps hold (FF), worst slew 293.2 ps (SS) in a tree of 302 buffers | `make timing-report`, release run |
+| Clock `clk` | 850 MHz (1176 ps) | setup slack +47.1 ps at SS (`func`), sign-off; 1.0: +84.1 | release run |
+| Setup margin kept by hold repair | +59 ps at SS (5% of the period) | +47.1 ps, missed (open) | release run |
+| Hold | >= 0 at every corner, 5 ps at FF | +5.0 ps at FF in `func` and `shift`, +4.2 ps at SS (sign-off); 1.0: +3.8 ps at FF | release run |
+| Hold cells | at most 1,336, a quarter of 1.0's | 872 (1.0: 5,445), 0.043 mW of the workload power (1.0: 0.353 mW) | `make hold-breakdown` |
+| Placed cells, cell area, power | below 1.0's | 53,381 cells (57,941), 8,138.2 um2 (8,445.6), 29.10 mW (29.36), leakage 0.101 mW (0.106) | sign-off placement and power |
+| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.19 ns (SS), hold +36.7 ps (FF), clock gates' test enables +224.1 ps hold (FF), worst slew 243.0 ps (SS) in a tree of 302 buffers | `make timing-report` |
 | Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals |
 | Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals |
 | Outline (`die_area_um2`) | at most 19,805 um2 | 19,805 (178.038 x 111.240 um), goal met | sign-off placement and goals |
-| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 57,941 placed | sign-off size and placement |
-| Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.00% at the floorplan, 57.3% routed | floorplan and sign-off |
-| SLVT share | at most 35% | 1.3% | `make vt-share` |
-| Scan | 16 chains | 16 chains of 690 to 691 flops, shift simulated on the final netlist (34 checks passed) | `make scan-shift` |
-| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 277.7 ps, 258.8 ps at SS (extracted) | `make clock-report` |
-| Skew | 80 ps | 52.5 ps (own script, SS), 50.2 ps (sign-off) | `make clock-report`, sign-off |
-| Port registers against the mean arrival | 25 ps (DR-11) | 23.1 ps at SS, 22.6 ps at FF | `make clock-report` |
-| Static IR drop | 2% per rail | 0.81% (5.69 mV) at 29.36 mW | sign-off ir and power |
-| Signals on M1 to M7, power on M8 and M9 | | signals to M7 (133 um on M7), grid to M9; router and deck clean | sign-off routing and drc |
-| Bench | every tile equal to the model | 12 of 12 runs, on RTL and both netlists from random starts | sign-off bench and gatesim |
+| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 53,381 placed | sign-off size and placement |
+| Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.00% at the floorplan | floorplan and sign-off |
+| SLVT share | at most 35% | 1.4% | `make vt-share` |
+| Scan | 16 chains | 16 chains of 690 to 691 flops, stitched again by clock arrival, shift simulated on the final netlist (34 checks passed) | `make scan-shift` |
+| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 277.5 ps, 259.7 ps at SS (extracted) | `make clock-report` |
+| Skew | 80 ps | 52.1 ps (own script and sign-off, SS) | `make clock-report`, sign-off |
+| Port registers against the mean arrival | 25 ps (DR-11) | +25.3 ps at SS on four packer output registers, missed (open); 1.0: 23.1 ps | `make clock-report` |
+| Static IR drop | 2% per rail | 0.99% (6.91 mV) at 29.10 mW | sign-off ir and power |
+| Routing | signals on M2 to M7 | router and deck clean | sign-off routing and drc |
+| Bench | every tile equal to the model | every run on RTL and both netlists from random starts | sign-off bench and gatesim |
+| Equivalence | RTL, synthesized and final netlists | every register | sign-off rtl and equiv |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Withdrawn 128x64 shape | absent | absent from the kit copy, every build output, the GDS and every hand-off view | `make check-withdrawn`, `make views` |
+| Wall time of `make signoff` | | 2 h 21 min on 8 cores (1.0: 3 h 1 min) | release run |
 
 ## Hand-off
 
@@ -110,6 +147,7 @@ signs the block off.
 | `make timing-report` | Setup and hold of the final layout in each mode at each corner, one corner a session, and the scan enable tree in `shift` |
 | `make scan-shift` | Shifts a pattern through all 16 chains of the placed netlist |
 | `make fourstate` | The four-state reset simulation |
+| `make hold-breakdown` | Sorts the final layout's hold cells by the paths that they repair, with their area, power and the hold slack without them, after `make signoff` |
 | `make picture` | Writes `doc/layout.png` from the latest database |
 
 Each stage is redone only when the content of its inputs (RTL, constraints,
