@@ -679,6 +679,12 @@ check on that pin is gone (``No paths found``).
 Commands
 --------
 
+On a build of this checkout, after ``make signoff``, ``make hold-breakdown``
+runs the same script on ``build/`` and writes its report to
+``build/hold_breakdown/hold_breakdown.txt``. Release 1.1's figures in
+runs/release_1_1.rst were made so. For release 1.0's run the script was
+given its folders directly:
+
 From the project's root, with the release run's folders under
 ``/var/cache/paulownia/run2``, on three cores and with three sessions at a
 time (about 25 minutes):

@@ -350,6 +350,14 @@ end below it.
      - 0
      - 5
 
+In the release 1.1 run, with the chains stitched by clock arrival, the
+post-tree repair found 1,009 endpoints under 10 ps and inserted 829 cells.
+After global route 14 endpoints were under 6 ps at FF alone (15 cells),
+and the ECO found 21 under 5 ps on the extracted layout (worst -1.1 ps)
+and 7 more after rerouting (28 cells in all). That is 35 endpoints of
+about 23,000 timed at FF that fell further than their margin allowed,
+fewer than the 1% that the margins leave to the ECO.
+
 Commands
 --------
 

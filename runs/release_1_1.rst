@@ -221,6 +221,63 @@ Before and after
      - 8,438 s
      - release runs
 
+By class, from ``make hold-breakdown`` on each release's build (each cell
+counted once, by its worst endpoint in ``func``; release 1.0's figures are
+those of runs/hold_buffers.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - 1.0 cells
+     - 1.1 cells
+     - 1.1 area (um2)
+     - 1.1 power (uW)
+   * - Scan shift
+     - 4,111
+     - 293
+     - 29.4
+     - 10.8
+   * - SRAM input
+     - 893
+     - 380
+     - 38.5
+     - 23.8
+   * - Input port
+     - 263
+     - 86
+     - 8.0
+     - 5.9
+   * - Register
+     - 133
+     - 98
+     - 9.8
+     - 2.8
+   * - ``scan_in`` port
+     - 38
+     - 14
+     - 1.3
+     - 0.0
+   * - Output port, ``clk`` to ``ctl_clk``, scan enable
+     - 7
+     - 1
+     - 0.1
+     - 0.0
+   * - All
+     - 5,445
+     - 872
+     - 87.2
+     - 43.3
+
+In 1.1, 829 of the cells come from the post-tree repair, 15 from the fix
+after global route and 28 from the ECO, 830 of them ``HB4xp67`` and 42
+``HB1xp67``. Without its cells, the worst shift endpoint would be at
+-23.1 ps at FF (-32.6 ps in 1.0), and 166 of the 293 repaired shift
+endpoints would be at 5 ps or more: those the post-tree repair's 10 ps
+margin in its own view took in. The SRAM inputs keep the most cells,
+because the macros' Liberty gives every input 50 ps of hold.
+
 Setup
 -----
 
