@@ -213,6 +213,24 @@ proc eco_route {round} {
   }
 }
 
+# Give the hold cells on the setup paths under the floor at the slow corner.
+# A hold cell ahead of a fanout delays every long path that shares it, and
+# the hold that it gave is repaired again at the endpoints that need it.
+proc eco_setup_hold_cells {} {
+  set pattern {(^|/)(hold[0-9]+|hold_fix_[0-9]+|eco_hold_[0-9]+)$}
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::env(FBC_SETUP_FLOOR) \
+                 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [regexp $pattern [get_full_name $inst]]} {
+        dict set cells [[sta::sta_to_db_inst $inst] getName] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
 # Measure and repair in rounds: each round measures the routed layout as
 # sign-off does and delays every data input below the margin at the fast
 # corner, in func or shift, as long as the setup slack at the slow corner
@@ -233,7 +251,9 @@ for {set round 1} {1} {incr round} {
   set worst [expr {[dict size $holds] ? [tcl::mathfunc::min {*}[dict values $holds]] : $margin}]
   puts [format "eco: round %d: %d endpoints below %s ps of hold at the fast corner, worst %.1f ps" \
     $round [dict size $holds] $margin $worst]
-  if {![dict size $holds]} {
+  set recovered [eco_setup_hold_cells]
+  puts "eco: round $round: [llength $recovered] hold cells on setup paths under $::env(FBC_SETUP_FLOOR) ps at the slow corner"
+  if {![dict size $holds] && ![llength $recovered]} {
     break
   }
   if {$round > $rounds} {
@@ -251,6 +271,25 @@ for {set round 1} {1} {incr round} {
   remove_fillers
   global_route -start_incremental
   set touched {}
+  if {[llength $recovered]} {
+    set nets {}
+    foreach name $recovered {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    remove_buffers {*}$recovered
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend touched $net
+      }
+    }
+    puts "eco: round $round: [llength $recovered] hold cells taken off setup paths"
+  }
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -280,7 +319,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco: round $round: [llength $buffers] cells inserted, $short endpoints held back by setup so far, $unfound ports or names not found"
-  if {![llength $buffers]} {
+  if {![llength $buffers] && ![llength $recovered]} {
     global_route -end_incremental
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -300,9 +339,11 @@ for {set round 1} {1} {incr round} {
       lappend locked $inst
     }
   }
-  set_placement_padding -instances [get_cells $buffers] -left 2 -right 2
-  detailed_placement
-  set_placement_padding -instances [get_cells $buffers] -left 0 -right 0
+  if {[llength $buffers]} {
+    set_placement_padding -instances [get_cells $buffers] -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances [get_cells $buffers] -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
