@@ -289,3 +289,35 @@ post-tree estimate, where the worst setup after the repair was +64.4 ps,
 but the extraction reads this path about 20 ps worse. Release 1.0 had no
 hold cell on this path and +84.1 ps.
 
+After the release, the ECO takes the hold cells off every setup path under
+the floor and lets its next round repair hold at the endpoints that need
+it (92c5d1e). It was run on the release run's routed database
+(``5_3_fillcell.odb`` of 2d39996), in a build of its own, and then
+``make gds`` and ``signoff run`` on that build::
+
+    eco: round 1: 1 hold cells on setup paths under 59 ps at the slow corner
+    eco: round 1: 1 hold cells taken off setup paths
+    eco: round 2: 7 endpoints below 5 ps of hold at the fast corner, worst 4.2 ps
+    eco: round 3: 0 endpoints below 5 ps of hold at the fast corner, worst 5.0 ps
+    fail setup_slack_ns: 0.12343, recorded as 0.084099 (within 0.0235)
+    SIGNOFF FAIL paulownia_fbc (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup at SS rose from +47.1 to +123.4 ps, hold at FF stayed at +5.0 ps
+and the cell area at 8,138.1 um2. That build held 1.0's signoff.csv, hence
+``record``, and it lies outside the checkout, hence ``lock``. The four
+packer output registers stayed at +25.3 ps from the mean. No clean-checkout
+run of 92c5d1e was made, so release 1.1 keeps +47.1 ps.
+
+Not done
+--------
+
+- A clean-checkout ``make signoff`` of the commit that renewed
+  runs/signoff.csv (1424e5f), or of 92c5d1e.
+- The port registers of the packer's east edge: the post-tree script gives
+  a late port register's leaf the root buffer only above 10 ps in its
+  estimate, and these four end 0.1 to 0.3 ps over the window after
+  routing.
+- The post-tree repair's cells that the routed layout does not need: 166
+  of the 293 shift cells and most register cells guard endpoints that
+  would be at 5 ps or more without them.
+

@@ -32,7 +32,8 @@ from 1.0, as it set out to: cell area from 8,447 to 8,138 um2 and setup
 slack from +84.1 to +47.1 ps. `signoff run --record` on the same build then
 renewed runs/signoff.csv (commit 1424e5f), and ended `SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. A clean
 run of the commit with the renewed file was not made. CI passed on the
-release's flow (7 passed, 0 failed, 843 s, on 8622d20).
+release's flow (7 passed, 0 failed, 843 s, on 8622d20) and on the release
+documents (7 passed, 0 failed, 712 s, on 322bacd).
 
 What changed since release 1.0 (runs/release_1_1.rst):
 
@@ -56,7 +57,11 @@ Open, each in `signoff/pending`:
   this release was to keep. The post-tree repair put an `HB4xp67`
   (76 ps at SS) on `m_pay_tready`'s path ahead of a fanout of 20, for hold
   on another branch. The setup floor held in the post-tree estimate, which
-  read that path about 20 ps better than the extraction.
+  read that path about 20 ps better than the extraction. Since the
+  release, the ECO takes such a cell off and repairs hold at the endpoints
+  instead (92c5d1e). On the release's routed layout sign-off then read
+  +123.4 ps, with every other check as before; no clean-checkout run of it
+  was made.
 - Four of the packer's `m_pay_tdata` and `m_pay_tuser` output registers
   are +25.1 to +25.3 ps from the clock's mean arrival at SS, over the 25 ps
   of DR-11 (`make clock-report`). Sign-off's clocks check passed, and it
