@@ -144,5 +144,14 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 ECO router, 0 deck
      - 8,138.2 um2 of cells
+   * - ECO setup step on release 1.1's routed layout (release_1_1.rst)
+     - 92c5d1e
+     - ECO, GDS and the whole sign-off run, on a copy of the release build
+     - +123.4
+     - 0
+     - +5.0 (``shift`` +5.0)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,138.1 um2 of cells
 
 The function checks are recorded in function_checks.rst.
