@@ -72,7 +72,7 @@ export IO_PLACER_V = M5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_placement_check.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
@@ -80,6 +80,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Spare cells
+# One cluster at each point of a 7 by 4 grid over the core, moved clear of
+# the macros, so that no register is more than about 26 um from one. Each
+# holds 18 gates and flops whose inputs are tied low, and two tie cells.
+# The doc/specification.rst section on spare cells derives the mix and the
+# count (560 cells, 1.05% of release 1.1's placed cells).
+export FBC_SPARE_GRID = 7 4
+export FBC_SPARE_CLEARANCE = 4.0
+export FBC_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export FBC_SPARE_CELLS = INVx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 \
+	NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 \
+	OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 \
+	BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
 
 # Scan
 # After the tree, each chain is stitched again leaf by leaf, latest clock
@@ -122,6 +136,14 @@ export CTS_CLUSTER_DIAMETER = 30
 # is added once, on extraction, where it costs a few dozen cells.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FBC_PORT_WINDOW = 20
+
+# Port registers more than FBC_PORT_LATE ps behind the mean are moved to an
+# earlier leaf net within FBC_PORT_REACH um before the repair. On release
+# 1.1 the late port registers came out 2.1 to 5.3 ps later at the slow
+# corner from the post-tree estimate to extraction, and the repair moved
+# arrivals by up to 3 ps, so 15 ps keeps them inside the 25 ps window.
+export FBC_PORT_LATE = 15
+export FBC_PORT_REACH = 20
 export FBC_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FBC_HOLD_MARGIN = 10
 export FBC_GRT_HOLD_MARGIN = 6
@@ -131,6 +153,13 @@ export FBC_GRT_HOLD_MARGIN = 6
 # split took 76 ps from its setup paths in one trial, which then signed off
 # at +43.9 ps.
 export FBC_SETUP_FLOOR = 59
+
+# The post-tree repair keeps FBC_SETUP_ALLOWANCE ps above that floor, since
+# its estimate read setup up to 16.8 ps better than extraction on release
+# 1.1 (every endpoint under 150 ps after the tree). The global-route
+# estimate read every such endpoint 6.5 ps or more worse than extraction,
+# so the floor stands there and in the ECO as it is.
+export FBC_SETUP_ALLOWANCE = 17
 
 # Hold repair delay cells, each with its least fast and most slow delay in
 # ps into 0.36 to 1.44 fF (Liberty, LVT). The platform bars the HB cells with

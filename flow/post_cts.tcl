@@ -210,6 +210,87 @@ puts [format "clock tree: ctl_clk %.1f ps after clk, %d delay buffers taken from
 estimate_parasitics -placement
 set measured [fbc_measure "divider balanced"]
 
+# Move each port register more than FBC_PORT_LATE ps behind its clock's
+# mean onto the nearest leaf net of the same source whose registers are on
+# average at least 5 ps inside that limit, at most five a leaf. Routing made the late
+# ones about 5 ps later still in release 1.1 (runs/release_1_2.rst), and
+# stronger leaf buffers made them later, as the heavier input loaded the
+# trunk above them.
+proc fbc_clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set late_limit $::env(FBC_PORT_LATE)
+set reach [expr {$::env(FBC_PORT_REACH) * $micron}]
+set offsets {}
+dict for {name entry} [dict get $measured sink] {
+  lassign $entry clock arrival
+  dict set offsets $name [expr {$arrival - [dict get $measured mean $clock]}]
+}
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ ""} [$inst getName]] $inst
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [$driver getInst] eq [$block findInst clock_root] ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[$iterm isInputSignal] && [dict exists $offsets $name]} {
+      set total [expr {$total + [dict get $offsets $name]}]
+      incr count
+    }
+  }
+  if {$count} {
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves [$net getName] [list [fbc_clock_source $net] [expr {$total / $count}] $x $y 0]
+  }
+}
+set moved 0
+set stuck 0
+dict for {name entry} [dict get $measured port] {
+  lassign $entry clock offset
+  if {$offset <= $late_limit} {
+    continue
+  }
+  set clock_pin [[dict get $instances $name] findITerm CLK]
+  set source [fbc_clock_source [$clock_pin getNet]]
+  lassign [[dict get $instances $name] getLocation] x y
+  set best ""
+  set best_distance $reach
+  dict for {leaf values} $leaves {
+    lassign $values leaf_source mean leaf_x leaf_y added
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_source eq $source && $mean <= $late_limit - 5 && $mean >= -$late_limit && $added < 5 &&
+        $distance <= $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    incr stuck
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $best]
+  dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+  incr moved
+}
+puts "clock tree: $moved port registers more than $late_limit ps late moved to earlier leaf nets, $stuck with none in reach"
+estimate_parasitics -placement
+set measured [fbc_measure "late port registers moved"]
+
 # Stitch the scan chains again by clock arrival
 set ::fbc_scan_arrivals [dict get $measured sink]
 set ::fbc_scan_means [dict get $measured mean]
@@ -227,7 +308,7 @@ source $::env(FBC_FLOW_DIR)/hold_exclusion.tcl
 set hold_cells [get_lib_cells [lmap {cell fast slow} $::env(FBC_HOLD_CELLS) {set cell}]]
 unset_dont_use $hold_cells
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) $::env(FBC_SETUP_FLOOR)
+set ::env(SETUP_SLACK_MARGIN) [expr {$::env(FBC_SETUP_FLOOR) + $::env(FBC_SETUP_ALLOWANCE)}]
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 set_dont_use $hold_cells
@@ -261,11 +342,7 @@ estimate_parasitics -placement
 # Delay the port registers that are more than FBC_PORT_WINDOW ps ahead of
 # their clock's mean, once the repair's buffers are placed, by a buffer on
 # their clock pins, one leaf net at a time. The tree builder balances all
-# sinks alike and ignores latency set on pins. Moving late ones up a level
-# or onto a leaf buffer of their own made them later still. Their leaf
-# buffers are instead given the root's stronger master once they are more
-# than half the window late, because routing made the packer's east-edge
-# output registers about 6 ps later than this estimate.
+# sinks alike and ignores latency set on pins.
 set measured [fbc_measure "after repair"]
 set window $::env(FBC_PORT_WINDOW)
 set clock_pins {}
@@ -273,26 +350,13 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name [$pin instance]] $pin
 }
 set early {}
-set late {}
-set late_leaves {}
 dict for {name entry} [dict get $measured port] {
   lassign $entry clock offset
   set pin [dict get $clock_pins $name]
   if {$offset < -$window} {
     dict lappend early [$pin net] $pin
-  } elseif {$offset > $window / 2.0} {
-    lappend late [get_full_name $pin]
-    set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getMTerm] getMaster] eq [[ord::get_db] findMaster $::env(FBC_CLOCK_BUFFERS)]} {
-      dict set late_leaves [[$driver getInst] getName] 1
-    }
   }
 }
-foreach name [dict keys $late_leaves] {
-  replace_cell [get_cells $name] $::env(FBC_CLOCK_ROOT_BUFFER)
-}
-estimate_parasitics -placement
-puts "clock tree: [dict size $late_leaves] leaf buffers of [llength $late] late port registers given $::env(FBC_CLOCK_ROOT_BUFFER)"
 
 # Name each buffer, since insert_buffer crashes when it makes up a name
 set delays 0

@@ -303,7 +303,9 @@ def trace(netlist, directions, report):
             net = pins.get(inputs[0])
         return None, inversion
 
-    flops = sorted(name for name in netlist.instances if is_scan_flop(name))
+    # Spare flops stand off the chains with their inputs tied
+    spares = sorted(name for name in netlist.instances if is_scan_flop(name) and name.startswith("spare_"))
+    flops = sorted(name for name in netlist.instances if is_scan_flop(name) and name not in spares)
     results = []
     table = []
     on_chain = {}
@@ -359,6 +361,9 @@ def trace(netlist, directions, report):
     results.append(("every scan flop on one chain", not missing and bool(flops),
                     f"{len(flops)} scan flops, {len(missing)} on no chain"
                     + (f", for example {missing[0]}" if missing else "")))
+    spares_on_chain = [name for name in spares if name in on_chain]
+    results.append(("spare flops off the chains", not spares_on_chain,
+                    f"{len(spares)} spare flops, {len(spares_on_chain)} on a chain"))
     results.append(("every chain flop's SE driven from scan_en", not wrong_enable,
                     f"{len(wrong_enable)} of {len(on_chain)} driven otherwise"
                     + (f", for example {wrong_enable[0]}" if wrong_enable else "")))
