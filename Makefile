@@ -28,7 +28,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all flow kit synth floorplan global-place place check-floorplan check-withdrawn \
 	cts grt route eco final gds layout views clock-report timing-report route-drc vt-share utilization \
-	layout-checks hold-breakdown \
+	layout-checks hold-breakdown spare-map \
 	signoff-early fourstate scan-shift picture signoff ci times clean-flow clean
 
 all: flow
@@ -225,6 +225,15 @@ check-withdrawn:
 # Constraints and taps of the placed design, as sign-off judges them before routing
 signoff-early:
 	signoff run $(PROJECT)/signoff/paulownia_fbc.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Spare cells of the final layout: their map, and a check that each is
+# placed, tied and unloaded, with every register within SPARE_REACH um
+SPARE_REACH ?= 30
+SPARE_MAP ?= $(BUILD)/spare_map.rst
+SPARE_SOURCE ?= $(RESULTS)/6_final.odb
+spare-map:
+	FBC_DATABASE=$(RESULTS)/6_final.odb FBC_SPARE_REACH=$(SPARE_REACH) FBC_SPARE_MAP=$(SPARE_MAP) \
+	  FBC_SOURCE="$(SPARE_SOURCE)" $(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/spare_map.tcl
 
 # Four-state simulation of the RTL from unknown flops
 fourstate:

@@ -651,7 +651,36 @@ into it. The first and last flops, which time against ``scan_in`` and
 ``scan_out``, are picked near their clock's mean arrival. No chain ends on
 a flop that samples an input port, as a synchroniser's first stage would.
 The order is therefore not a function of location alone, and a test
-program must take it from the netlist.
+program must take it from the netlist. The 56 spare flops are on no chain
+(see Spare cells).
+
+Spare cells
+-----------
+
+The base layers hold 560 spare cells in 28 clusters on a 7 by 4 grid, so
+that a functional fix can be made in the metal layers alone. Each cluster
+has two ``INVx1``, one ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one
+each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``XNOR2x1``, ``AO22x1`` (a 2:1 multiplexer with an inverter), ``BUFx2``
+and ``BUFx4``, two ``SDFHx1`` scan flops and two ``TIELOx1``. Every input
+is tied low, outputs are open, and the spare flops' clock pins are on
+leaves of the ``clk`` tree. The specification gives the reasons for the mix
+and the count.
+
+The spare map (doc/spare_map.rst) gives each cluster's centre and extent,
+the cells under their name suffixes, and the farthest register of each
+unit from a cluster. doc/spare_map.csv lists every spare cell with its place,
+for ECO scripts. Both are written by ``make spare-map`` from the final
+layout of the release run, which also fails if a spare is unplaced,
+untied, loaded or left unprotected, or if a register is more than 30 um
+from a cluster's centre.
+
+To use a spare, disconnect its input from the cluster's tie net
+(``spare_NN_tie_logic_net`` or ``spare_NN_tie_flop_net``) and connect it
+and the output to the fix's nets; the gates and tie nets are marked
+do-not-touch, so lift that mark first. A fix made this way leaves every
+base-layer cell in place, which sign-off's ``[frozen]`` check with
+``base_layers`` confirms against the release's final database.
 
 Power
 -----

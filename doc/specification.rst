@@ -511,6 +511,78 @@ has rails on M1 and M2, straps on M5 and M6 with a macro grid over the
 banks, M7 straps every 10.8 um, and a mesh on M8 and M9 that carries the
 block's supply pins. Each layer joins only the next one up.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a functional fix found after
+tape-out can be made in the metal layers alone. The flow places them after
+global placement and before the clock tree, in 28 clusters, one at each
+point of a 7 by 4 grid over the core (24.8 x 26.7 um pitch). A point that
+falls on a macro or within 4 um of its halo is moved to the nearest free
+side. Every register is then within 30 um (Manhattan) of a cluster's
+centre.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 30 35 10
+
+   * - Function
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx1``, ``INVx2``
+     - 2, 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - AND-OR-invert, OR-AND-invert
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - 2:1 multiplexer (with an inverter on the select)
+     - ``AO22x1``
+     - 1
+   * - Buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+   * - Tie low
+     - ``TIELOx1``
+     - 2
+
+All are the LVT cells that synthesis maps to. The fixes that this block is
+likely to need are in its control logic: a wrong condition in a state
+machine, a missed enable, a compare against a count, or a status bit. One
+cluster can build any two-input function, an enable multiplexer, a one-bit
+register with an enable, or a two-bit compare, and a fix that needs more
+takes the cells of the next cluster. The buffers drive a load that a fix
+adds to a net.
+
+The 560 cells are 1.05% of release 1.1's 53,381 placed cells. That buys
+room for a fix of about ten gates and two flops next to any register, or
+several such fixes at once in different places, and costs about 70 um2
+(under 1% of the cell area).
+
+Each cluster has one tie cell for its gates and one for its flops, and
+every input is tied low. Outputs are left open. The gates and tie cells
+are kept from timing repair, fill and the ECO. The flops are left free,
+since the tree builder stops on a sink that it may not touch. Their clock
+pins are joined to ``clk`` before the tree is built, so each spare flop is
+a sink of an ungated leaf, and a fix that uses one changes no clock wire.
+
+The spare flops are not on the scan chains. They hold no state until a fix
+uses one, and the 16 chains keep the flops and lengths that the scan test
+was built for. A fix that uses a spare flop can join it to the nearest
+chain by moving that chain's ``SI`` connection in metal. Instance names
+begin with ``spare_`` and the cluster number (``spare_07_nand2_4``). The
+spare map (doc/spare_map.rst, with every cell in doc/spare_map.csv) lists
+the clusters and their places, and ``make spare-map`` writes it from the
+final layout and checks that each spare is placed, tied and unloaded.
+
 Power
 -----
 

@@ -41,6 +41,7 @@ check withdrawn make check-withdrawn
 check clocks make clock-report CLOCK_STAGE=6_final
 check vt_share make vt-share VT_STAGE=6_final
 check utilization make utilization UTILIZATION_STAGE=6_final
+check spares make spare-map
 echo "signoff: own checks: $own_passed passed, $own_failed failed (${failures[*]:-none})"
 
 # Setup and hold by mode and corner, and the scan enable tree in shift. This
@@ -53,5 +54,10 @@ else
   echo "signoff: the timing report did not run"
 fi
 
-# The sign-off command, whose verdict is the last line
-signoff run signoff/paulownia_fbc.toml
+# The sign-off command, whose verdict is the last line. With no item open
+# in signoff/pending it judges the release bars.
+release=()
+if ! grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
+  release=(--release)
+fi
+signoff run signoff/paulownia_fbc.toml "${release[@]}"
