@@ -320,10 +320,16 @@ proc samples_port {inst} {
   return [string match -nocase *sync* [$inst getName]]
 }
 
+# Spare flops stand off the chains with their inputs tied
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict set scan_flops $inst 0
+    if {[string match spare_* [$inst getName]]} {
+      dict set spare_flops $inst 0
+    } else {
+      dict set scan_flops $inst 0
+    }
   }
 }
 set lengths {}
@@ -381,6 +387,13 @@ if {[llength $lengths]} {
 }
 check {[dict size $visited] == [dict size $scan_flops] && [dict size $scan_flops] > 0} \
   "[dict size $visited] of [dict size $scan_flops] scan flops on a chain"
+set chained_spares 0
+foreach inst [dict keys $spare_flops] {
+  if {[dict exists $visited $inst]} {
+    incr chained_spares
+  }
+}
+check {$chained_spares == 0} "[dict size $spare_flops] spare flops, $chained_spares of them on a chain"
 
 # Every scan enable reaches scan_en through buffers
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -390,7 +403,7 @@ while {[llength $queue]} {
   set queue [lassign $queue current]
   foreach iterm [$current getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "SE" && [dict exists $scan_flops $inst]} {
       dict set enabled $inst 1
     } elseif {[is_buffer $inst] && [$iterm isInputSignal]} {
       foreach out [$inst getITerms] {
