@@ -16,17 +16,16 @@ run in a Source column:
 
    * - Source
      - Run
-   * - release 2d39996
-     - The release run of release 1.1: ``make signoff`` from a fresh clone
-       of commit 2d39996, its layout
+   * - release 859a491
+     - The release run of release 1.2: ``make signoff`` from a fresh clone
+       of commit 859a491, its layout
        (``build/flow/results/asap7/paulownia_fbc/base/6_final.odb``) read by
-       ``flow/clock_report.tcl`` and ``make scan-shift``, and its sign-off
-       run, in which every check of the design passed
-       (runs/release_1_1.rst).
+       ``flow/clock_report.tcl``, ``make scan-shift`` and ``make
+       spare-map``, and its sign-off run (runs/release_1_2.rst).
    * - layout 5dcfa2b
      - The routed layout of commit 5dcfa2b with its ECO, read directly or by
        ``make scan-shift`` on it. Its pins, chains and supply straps are
-       placed by the same scripts as in release 1.1.
+       placed by the same scripts as in release 1.2.
    * - sign-off 7def906
      - ``signoff run signoff/paulownia_fbc.toml`` at commit 7def906 on that
        layout, which ended in ``SIGNOFF PASS``. Its power per macro is
@@ -96,44 +95,41 @@ clock at the block's mean arrival.
      - Source
    * - ``clk``
      - SS
-     - 277.5
-     - 301.2
-     - 252.1
-     - 52.1
+     - 271.2
+     - 296.1
+     - 250.5
+     - 48.1
      - 350
-     - release 2d39996, ``6_final_clocks_slow.rpt``
+     - release 859a491, ``6_final_clocks_slow.rpt``
    * - ``ctl_clk``
      - SS
-     - 259.7
-     - 281.2
-     - 256.2
-     - 6.3
+     - 258.8
+     - 280.1
+     - 256.0
+     - 5.4
      - 420
-     - release 2d39996, ``6_final_clocks_slow.rpt``
+     - release 859a491, ``6_final_clocks_slow.rpt``
    * - ``clk``
      - FF
-     - 195.4
-     - 211.1
-     - 170.2
-     - 44.4
+     - 190.2
+     - 206.2
+     - 169.5
+     - 40.1
      -
-     - release 2d39996, ``flow/clock_report.tcl`` at FF
+     - release 859a491, ``flow/clock_report.tcl`` at FF
    * - ``ctl_clk``
      - FF
-     - 177.6
-     - 191.4
-     - 174.0
-     - 6.5
+     - 176.3
+     - 189.9
+     - 173.5
+     - 5.3
      -
-     - release 2d39996, ``flow/clock_report.tcl`` at FF
+     - release 859a491, ``flow/clock_report.tcl`` at FF
 
-The release run's sign-off measured 198.1 ps (``clk``) and 202.0 ps
-(``ctl_clk``) at TT and a skew of 52.1 ps. Four of the packer's output
-registers (``m_pay_tdata[10]``, ``m_pay_tdata[5]``, ``m_pay_tuser[2]`` and
-``m_pay_tuser[38]``) are up to 25.3 ps after the mean at SS and 25.1 ps at
-FF, over the 25 ps that DR-11 allows, so the output budget of
-``m_pay_tdata`` and ``m_pay_tuser`` is 0.3 ps shorter than specified for
-them. Every other port register is within the window.
+The release run's sign-off measured a mean arrival of 197.0 ps (``clk``)
+and 201.6 ps (``ctl_clk``) at TT and a skew of 48.0 ps. Every port
+register is within the 25 ps of the mean that DR-11 allows: the farthest
+is 18.4 ps before the mean at SS and 16.3 ps after it at FF.
 
 Resets
 ------
@@ -257,9 +253,9 @@ from ``at_mean_arrival``: before the clock tree it is the ideal clock, and
 after it a register whose clock arrives at the mean, given to each
 ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. In the
 hand-off SDC these registers are
-``u_tile_assembler/tile_user[11]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_control/read_ready$_SDFF_PP0_/CLK`` for ``ctl_clk``, chosen at SS on
-the layout of release 2d39996. Minimum delays are 0 ps throughout, so every port
+``g_lane[1].u_lane/u_coder/access_beat[12]$_DFF_P_/CLK`` for ``clk`` and
+``u_control/s_axil_rdata[11]$_SDFFCE_PN0P_/CLK`` for ``ctl_clk``, chosen at SS on
+the layout of release 859a491. Minimum delays are 0 ps throughout, so every port
 keeps a hold check.
 
 .. list-table::
@@ -585,7 +581,7 @@ AXI4-Lite and scan pins lie in the west third of the south edge.
 Scan
 ----
 
-Every flop is a scan flop (``SDFHx1``, 11,042 of them) on one of 16 chains.
+Every functional flop is a scan flop (``SDFHx1``, 11,042 of them) on one of 16 chains.
 In scan test, hold ``test_mode`` at 1 and run ``clk`` at up to 100 MHz,
 with ``scan_en`` at 1 to shift and at 0 for a capture cycle. ``scan_en`` is
 timed in both values against that clock, with the same 530 ps budget as
@@ -632,11 +628,11 @@ gate open, so every flop shifts on ``clk``.
    * - 0 to 6, 8 to 14
      - 690
      - as shifted in
-     - release 2d39996, ``make scan-shift``
+     - release 859a491, ``make scan-shift``
    * - 7, 15
      - 691
      - inverted
-     - release 2d39996, ``make scan-shift``
+     - release 859a491, ``make scan-shift``
 
 ``flow/scan_chains.tcl`` reports the same lengths when it stitches the
 chains at placement (``scan_chains.txt`` in the flow's reports). The flops
@@ -729,7 +725,7 @@ Power and IR drop
 Power was taken on the workload test of the testbench (``test=workload``,
 9,869.6 ns, the sustained run at the worst-case content), at TT and 0.7 V
 in ``func``, with the activity of that run annotated on 100% of the
-200,267 pins of the final layout. Static IR drop was then solved on each
+201,339 pins of the final layout. Static IR drop was then solved on each
 rail with every M9 strap held at the supply, so it is the block's own drop.
 
 .. list-table::
@@ -740,31 +736,31 @@ rail with every M9 strap held at the supply, so it is the block's own drop.
      - Value
      - Source
    * - Total power on the workload run
-     - 29.10 mW
-     - release 2d39996
+     - 29.44 mW
+     - release 859a491
    * - Internal, switching, leakage, the specified macro power aside
-     - 16.05, 6.35, 0.10 mW
-     - release 2d39996
+     - 16.30, 6.44, 0.10 mW
+     - release 859a491
    * - Clock, sequential, combinational, the macros aside
-     - 8.07, 11.16, 3.25 mW
-     - release 2d39996
+     - 8.36, 11.21, 3.25 mW
+     - release 859a491
    * - Macros (the specified figures plus their outputs' switching)
      - 6.62 mW
-     - release 2d39996
+     - release 859a491
    * - Energy of the workload run
-     - 287.2 nJ
-     - release 2d39996
+     - 290.5 nJ
+     - release 859a491
    * - IR drop on ``VDD``
-     - 5.69 mV, 0.81%
-     - release 2d39996, worst at (87.804, 83.43) um
+     - 5.70 mV, 0.82%
+     - release 859a491, worst at (87.804, 28.35) um
    * - IR drop on ``VSS``
-     - 6.91 mV, 0.99%
-     - release 2d39996, worst at (87.804, 28.08) um
+     - 6.40 mV, 0.91%
+     - release 859a491, worst at (87.804, 28.08) um
 
 The specification allows 2% on each rail. Drops in a hierarchy add, so the
 drop of your grid from the bumps to the block's M9 pins must fit in what
 your chip's limit leaves after the block's share. With a limit of 2% at
-the block's cells, that leaves your grid 1.01% (7.1 mV at 0.7 V) at this
+the block's cells, that leaves your grid 1.09% (7.6 mV at 0.7 V) at this
 power. Note that the block's figure assumes every M9 strap at the supply,
 so a chip grid that feeds only some of them raises the block's own drop
 too.
@@ -968,9 +964,9 @@ runs on eight cores and writes everything under ``build/``.
    * - ``make place``
      - Global placement, stitching of 16 scan chains by location, pin
        placement by side, timing-driven global placement with the ports
-       buffered, a second ``check_setup``, repair of slew and capacitance,
-       and detailed placement, followed by legality, power grid and
-       constraint checks and a timing report.
+       buffered, a second ``check_setup``, the spare cells, repair of slew
+       and capacitance, and detailed placement, followed by legality, power
+       grid and constraint checks and a timing report.
    * - ``make check-floorplan``
      - Holds the placed design and the flow's settings to the floorplan and
        scan targets.
@@ -984,6 +980,8 @@ runs on eight cores and writes everything under ``build/``.
        timing ECO, fill and the final report.
    * - ``make views``
      - The hand-off views in ``build/views/`` and their check.
+   * - ``make spare-map``
+     - The spare map of the final layout and the check of the spare cells.
    * - ``make signoff-early``
      - Runs the sign-off tool's early checks (constraints, exceptions, taps)
        on the globally placed database.

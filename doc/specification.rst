@@ -518,7 +518,7 @@ The base layers carry spare cells, so that a functional fix found after
 tape-out can be made in the metal layers alone. The flow places them after
 global placement and before the clock tree, in 28 clusters, one at each
 point of a 7 by 4 grid over the core (24.8 x 26.7 um pitch). A point that
-falls on a macro or within 4 um of its halo is moved to the nearest free
+falls on a macro or within 4 um of one is moved to the nearest free
 side. Every register is then within 30 um (Manhattan) of a cluster's
 centre.
 

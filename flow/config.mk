@@ -83,7 +83,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Spare cells
 # One cluster at each point of a 7 by 4 grid over the core, moved clear of
-# the macros, so that no register is more than about 26 um from one. Each
+# the macros, so that every register is within 30 um of one. Each
 # holds 18 gates and flops whose inputs are tied low, and two tie cells.
 # The doc/specification.rst section on spare cells derives the mix and the
 # count (560 cells, 1.05% of release 1.1's placed cells).

@@ -153,5 +153,41 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 ECO router, 0 deck
      - 8,138.1 um2 of cells
+   * - Setup and port register movement on release 1.1's layouts (release_1_2.rst)
+     - 2d39996's build, 8205f71's scripts
+     - timing and clock reports of ``4_cts``, ``5_1_grt`` and ``6_final``
+     - +63.6, +33.0, +47.1
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.2 trial, spare cells (release_1_2.rst)
+     - c50eb0d
+     - GDS, ECO in one round and the whole sign-off run with ``--record``
+     - +115.1
+     - 0
+     - +5.1 (``shift`` +5.1)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,203.4 um2 of cells
+   * - Spare flops without a clock (release_1_2.rst)
+     - 859a491 with the spare flops' clock pins tied, uncommitted
+     - clock tree as built, stopped by the clock measurement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.2 (release_1_2.rst)
+     - 859a491
+     - GDS, ECO, views and the whole sign-off run
+     - +115.1
+     - 0
+     - +5.1 (``shift`` +5.1)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,203.4 um2 of cells
 
 The function checks are recorded in function_checks.rst.

@@ -11,61 +11,68 @@ SRAM for the length headers.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.1 (`make picture` on
+The picture is the routed design of release 1.2 (`make picture` on
 its `6_final.odb`): the wavelet and assembler in the west third, lanes 0 and 1
 along the north edge and lane 2 along the south edge, each lane's two banks
 facing each other across a 20 um channel, and the header SRAM at the east
 edge.
 
+## Release 1.2
+
+Release 1.2 is commit `859a491`. It prepares the base layers for tape-out,
+with the RTL, outline, pins, modes and targets of 1.0 and the testbench as
+locked. A fresh clone of it, with `build/` linked to an empty folder and
+the locked limits beside it, built every stage, the hand-off views and the
+own checks in one `make signoff` of 2 hours 10 minutes on 8 cores. It
+ended `SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+with `record` compared against runs/signoff.csv (19 of 19 figures) and the
+lock passed, and all eight own checks passed. runs/signoff.csv was renewed
+by `signoff run --record` on a trial build of the same flow (c50eb0d),
+whose run signed off as well and gave the same figures. CI (`make ci` with `CPUS=8-14` and an empty `HOME`, in a
+fresh clone of 859a491) passed: 7 passed, 0 failed, 961 s.
+
+What changed since release 1.1 (runs/release_1_2.rst):
+
+- 560 spare cells in 28 clusters on a 7 by 4 grid: inverters, NAND2,
+  NOR2, AOI, OAI, XOR2, XNOR2, a multiplexer, buffers of two drives and
+  two scan flops each, inputs tied low, outputs open, within 30 um of every
+  register. The spare map is [doc/spare_map.rst](doc/spare_map.rst), with
+  every cell in doc/spare_map.csv; `make spare-map` writes it and checks
+  the spares.
+- The post-tree hold repair keeps 17 ps more setup slack than the 59 ps
+  floor, the amount by which its estimate read setup too well on release
+  1.1. Setup at SS went from +47.1 to +115.1 ps, and the ECO took no cell
+  off a setup path.
+- Port registers more than 15 ps late after the tree move to an earlier
+  leaf net of their clock, in place of a stronger leaf buffer, which had
+  made them later. In the release's tree none was late enough to move, and
+  the worst port register is -18.4 ps from the mean at SS and +16.3 ps at
+  FF (release 1.1: +25.3 ps).
+- The VSS drop's rise at `macro_clock_6` in 1.1 came from the IR solver's
+  mesh of the M1 and M2 rails, not from the grid (runs/ir_macro_clock.rst).
+
+Open, in `signoff/pending`:
+
+- The workload power is 29.44 mW against release 1.1's 29.10 mW plus the
+  spares' 0.0006 mW of leakage. The 56 spare flops are sinks of the `clk`
+  tree, so that a fix that uses one changes no clock wire, and draw
+  0.060 mW in their clock pins, and the tree came out with 700 buffers
+  against 691 (7.92 against 7.67 mW). It is 1.2% over. With the spare
+  flops' clock pins tied instead, the tree had 9 buffers fewer and drew
+  about 0.25 mW less, but the flow's own checks stopped on the flops as
+  unclocked registers, so the release keeps them clocked. With this item
+  open, the release run is `signoff run` and not `signoff run --release`.
+
 ## Release 1.1
 
-Release 1.1 is commit `2d39996`. It takes the hold repair of release 1.0
-back to its causes, with the RTL, outline, pins, modes and targets of 1.0
-and the testbench as locked. A fresh clone of it, with `build/` linked to
-an empty folder, built every stage, the hand-off views and the own checks
-in one `make signoff` of 2 hours 21 minutes on 8 cores. It ended
-`SIGNOFF FAIL paulownia_fbc (not signed off): 29 passed; failed: record`,
-with the lock compared. Every other sign-off check passed, and of the own
-checks all but `clocks` (below). `record` failed
-because the release moved two of the figures that runs/signoff.csv held
-from 1.0, as it set out to: cell area from 8,447 to 8,138 um2 and setup
-slack from +84.1 to +47.1 ps. `signoff run --record` on the same build then
-renewed runs/signoff.csv (commit 1424e5f), and ended `SIGNOFF PASS paulownia_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. A clean
-run of the commit with the renewed file was not made. CI passed on the
-release's flow (7 passed, 0 failed, 843 s, on 8622d20) and on the release
-documents (7 passed, 0 failed, 712 s, on 322bacd).
-
-What changed since release 1.0 (runs/release_1_1.rst):
-
-- The scan chains are stitched again once the clock tree is built, leaf
-  clock net by leaf clock net from the latest arrival, so that a shift
-  path rarely ends on a flop clocked later than the one that launches it.
-  Each chain keeps its flops, its ports and its length.
-- Hold repair may use the delay cells `HB1xp67` and `HB4xp67`, keeps a
-  floor of 59 ps of setup slack at SS in its own view of the timing, and
-  works to margins measured on release 1.0 (runs/hold_margin.rst).
-- The post-tree and post-route repairs read the constraints after the
-  parasitics, as sign-off does.
-- The ECO measures the routed layout again after each route and repairs in
-  up to three rounds until every endpoint has 5 ps of hold at FF in `func`
-  and `shift`. It routes only the nets that it touched, with the clock
-  trunks' rule lifted while the router runs (runs/route_readback.rst).
-
-Open, each in `signoff/pending`:
-
-- Setup slack at SS is +47.1 ps, under the +59 ps (5% of the period) that
-  this release was to keep. The post-tree repair put an `HB4xp67`
-  (76 ps at SS) on `m_pay_tready`'s path ahead of a fanout of 20, for hold
-  on another branch. The setup floor held in the post-tree estimate, which
-  read that path about 20 ps better than the extraction. Since the
-  release, the ECO takes such a cell off and repairs hold at the endpoints
-  instead (92c5d1e). On the release's routed layout sign-off then read
-  +123.4 ps, with every other check as before; no clean-checkout run of it
-  was made.
-- Four of the packer's `m_pay_tdata` and `m_pay_tuser` output registers
-  are +25.1 to +25.3 ps from the clock's mean arrival at SS, over the 25 ps
-  of DR-11 (`make clock-report`). Sign-off's clocks check passed, and it
-  reports a port skew of 26.8 ps (27.1 ps at 1.0).
+Release 1.1 is commit `2d39996`, with its runs/signoff.csv renewed in
+`1424e5f`; it took the hold repair of release 1.0 back to its causes
+(runs/release_1_1.rst). Its clean-checkout run of 2d39996 ended on `record`
+alone, and `signoff run --record` on that build passed. It left setup at
++47.1 ps and four port registers at +25.3 ps open. To build it, check out
+`1424e5f`, the commit that holds its record, in a work tree of its own,
+link its `build/` to an empty folder, and run `make signoff` there, for
+example `git worktree add ../paulownia-1.1 1424e5f`.
 
 ## Release 1.0
 
@@ -77,34 +84,36 @@ buildable: check the commit out in a work tree of its own, link its
 
 ## Targets and results
 
-Every figure is from the release run of `2d39996`, with release 1.0's
-(`0309dfb`) beside it where this release was to move it.
+Every figure is from the release run of `859a491`, with release 1.1's
+(`2d39996`) beside it where this release was to move it.
 
 | Target | Specified | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 850 MHz (1176 ps) | setup slack +47.1 ps at SS (`func`), sign-off; 1.0: +84.1 | release run |
-| Setup margin kept by hold repair | +59 ps at SS (5% of the period) | +47.1 ps, missed (open) | release run |
-| Hold | >= 0 at every corner, 5 ps at FF | +5.0 ps at FF in `func` and `shift`, +4.2 ps at SS (sign-off); 1.0: +3.8 ps at FF | release run |
-| Hold cells | at most 1,336, a quarter of 1.0's | 872 (1.0: 5,445), 0.043 mW of the workload power (1.0: 0.353 mW) | `make hold-breakdown` |
-| Placed cells, cell area, power | below 1.0's | 53,381 cells (57,941), 8,138.2 um2 (8,445.6), 29.10 mW (29.36), leakage 0.101 mW (0.106) | sign-off placement and power |
-| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.19 ns (SS), hold +36.7 ps (FF), clock gates' test enables +224.1 ps hold (FF), worst slew 243.0 ps (SS) in a tree of 302 buffers | `make timing-report` |
+| Clock `clk` | 850 MHz (1176 ps) | setup slack +115.1 ps at SS (`func`); 1.1: +47.1 | sign-off |
+| Setup margin kept by hold repair | +59 ps at SS (5% of the period) | +115.1 ps; the ECO took no hold cell off a setup path | sign-off, ECO log |
+| Hold | >= 0 at every corner, 5 ps at FF | +5.1 ps at FF in `func` and `shift`, +6.1 ps at SS; 1.1: +5.0 and +4.2 | sign-off |
+| Hold cells | at most 1.1's 872 | 760 (717 after the tree, 35 after global route, 8 in one ECO round) | flow logs |
+| Spare cells | about 1% of the placed cells | 560 in 28 clusters, 69.8 um2, 0.0006 mW leakage, every register within 27.4 um of a cluster | `make spare-map`, sign-off power |
+| Placed cells, cell area | at most 1.1's plus the spares' | 53,852 (53,381 + 560 = 53,941), 8,203.4 um2 (8,138.2 + 69.8 = 8,208.0) | sign-off placement |
+| Workload power | at most 1.1's plus the spares' leakage | 29.44 mW against 29.10 mW, missed (open); leakage 0.102 mW | sign-off power |
+| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.20 ns (SS), hold +34.0 ps (FF), clock gates' test enables +227.5 ps hold (FF), worst slew 228.5 ps (SS) in a tree of 302 buffers | `make timing-report` |
 | Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals |
 | Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals |
 | Outline (`die_area_um2`) | at most 19,805 um2 | 19,805 (178.038 x 111.240 um), goal met | sign-off placement and goals |
-| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 53,381 placed | sign-off size and placement |
+| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 53,852 placed | sign-off size and placement |
 | Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.00% at the floorplan | floorplan and sign-off |
-| SLVT share | at most 35% | 1.4% | `make vt-share` |
-| Scan | 16 chains | 16 chains of 690 to 691 flops, stitched again by clock arrival, shift simulated on the final netlist (34 checks passed) | `make scan-shift` |
-| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 277.5 ps, 259.7 ps at SS (extracted) | `make clock-report` |
-| Skew | 80 ps | 52.1 ps (own script and sign-off, SS) | `make clock-report`, sign-off |
-| Port registers against the mean arrival | 25 ps (DR-11) | +25.3 ps at SS on four packer output registers, missed (open); 1.0: 23.1 ps | `make clock-report` |
-| Static IR drop | 2% per rail | 0.99% (6.91 mV) at 29.10 mW | sign-off ir and power |
+| SLVT share | at most 35% | 1.5% | `make vt-share` |
+| Scan | 16 chains | 16 chains of 690 to 691 flops, stitched again by clock arrival, shift simulated on the final netlist (35 checks passed); the 56 spare flops are on no chain | `make scan-shift` |
+| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 271.2 ps, 258.8 ps at SS (extracted) | `make clock-report` |
+| Skew | 80 ps | 48.1 ps (own script), 48.0 ps (sign-off), SS | `make clock-report`, sign-off |
+| Port registers against the mean arrival | 25 ps (DR-11) | -18.4 ps at SS, +16.3 ps at FF; 1.1: +25.3 ps | `make clock-report` |
+| Static IR drop | 2% per rail | VDD 0.82% (5.7 mV), VSS 0.91% (6.4 mV), both at `macro_clock_6` | sign-off ir and power |
 | Routing | signals on M2 to M7 | router and deck clean | sign-off routing and drc |
 | Bench | every tile equal to the model | every run on RTL and both netlists from random starts | sign-off bench and gatesim |
-| Equivalence | RTL, synthesized and final netlists | every register | sign-off rtl and equiv |
+| Equivalence | RTL, synthesized and final netlists | every register, with the spares in | sign-off rtl and equiv |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Wall time of `make signoff` | | 2 h 21 min on 8 cores (1.0: 3 h 1 min) | release run |
+| Wall time of `make signoff` | | 2 h 10 min on 8 cores (1.1: 2 h 21 min) | release run |
 
 ## Hand-off
 
@@ -148,11 +157,12 @@ signs the block off.
 | `make ci` | The test command: model tests, case regeneration, sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, the flow through placement with its checks, sign-off's size, placement and goals checks on the placed layout, and sign-off's early check. It ends with `ci: N passed, M failed`. |
 | `make flow` | Kit copy, synthesis, floorplan, placement, the floorplan and scan check, and the withdrawn-shape check |
 | `make gds views` | Every stage to the GDS, and the hand-off views in `build/views/` |
-| `make signoff` | Every stage to GDS and the views, the project's own checks (router violations, scan shift on the final netlist, four-state simulation, withdrawn shape, clock insertion, skew and port registers, SLVT share, utilization with the lanes' channel density), the timing report, then the whole `signoff run`, whose verdict is the last line |
+| `make signoff` | Every stage to GDS and the views, the project's own checks (router violations, scan shift on the final netlist, four-state simulation, withdrawn shape, clock insertion, skew and port registers, SLVT share, utilization with the lanes' channel density, the spare cells), the timing report, then the whole `signoff run`, with `--release` when signoff/pending holds no item, whose verdict is the last line |
 | `make timing-report` | Setup and hold of the final layout in each mode at each corner, one corner a session, and the scan enable tree in `shift` |
 | `make scan-shift` | Shifts a pattern through all 16 chains of the placed netlist |
 | `make fourstate` | The four-state reset simulation |
 | `make hold-breakdown` | Sorts the final layout's hold cells by the paths that they repair, with their area, power and the hold slack without them, after `make signoff` |
+| `make spare-map` | Writes the spare map of the final layout (to `build/spare_map.rst` unless `SPARE_MAP` names another file, with the cell list beside it as `.csv`) and checks that every spare cell is placed, tied and unloaded, and every register within 30 um of a cluster |
 | `make picture` | Writes `doc/layout.png` from the latest database |
 
 Each stage is redone only when the content of its inputs (RTL, constraints,
