@@ -675,8 +675,8 @@ To use a spare, disconnect its input from the cluster's tie net
 (``spare_NN_tie_logic_net`` or ``spare_NN_tie_flop_net``) and connect it
 and the output to the fix's nets; the gates and tie nets are marked
 do-not-touch, so lift that mark first. A fix made this way leaves every
-base-layer cell in place, which sign-off's ``[frozen]`` check with
-``base_layers`` confirms against the release's final database.
+base-layer cell in place, which is what sign-off's ``[frozen]`` check with
+``base_layers`` compares against the release's final database.
 
 Power
 -----

@@ -219,8 +219,13 @@ be registers without a clock in sign-off's constraint checks, and a fix
 that used one would add a sink to the clock tree. The release keeps them
 clocked.
 
-The target was missed on the one release run and is listed in
-signoff/pending.
+With the flops on the tree the target cannot be met: their own clock pins
+draw 0.060 mW, a hundred times the 0.0006 mW of the spares' leakage that
+the target allows. Taking their clock pins off before the tree is built and
+hanging them on the nearest leaves afterwards, as the flow does with the
+SRAMs' clock pins, would spare the tree's extra buffers but not the pins'
+own power, and was not tried. The target stays open in signoff/pending with
+the release run's 29.44 mW.
 
 Release run
 -----------

@@ -60,7 +60,9 @@ Open, in `signoff/pending`:
   against 691 (7.92 against 7.67 mW). It is 1.2% over. With the spare
   flops' clock pins tied instead, the tree had 9 buffers fewer and drew
   about 0.25 mW less, but the flow's own checks stopped on the flops as
-  unclocked registers, so the release keeps them clocked. With this item
+  unclocked registers, so the release keeps them clocked. With the flops
+  on the tree the target cannot be met, since their own clock pins draw a
+  hundred times the spares' leakage. With this item
   open, the release run is `signoff run` and not `signoff run --release`.
 
 ## Release 1.1
