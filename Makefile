@@ -10,7 +10,27 @@ OPENROAD ?= openroad
 BUILD := $(PROJECT)/build
 KIT := $(BUILD)/kit/asap7
 WORK := $(BUILD)/flow
-VARIANT ?= base
+
+# Configuration: base is the three-lane block (paulownia_fbc), l4 the
+# four-lane derivative (paulownia_fbc_l4). Each has its own flow settings,
+# flow variant, sign-off configuration and folder for its checks and views.
+CONFIG ?= base
+ifeq ($(CONFIG),base)
+VARIANT := base
+FLOW_CONFIG := $(PROJECT)/flow/config.mk
+SIGNOFF_NAME := paulownia_fbc
+OWN := $(BUILD)
+PICTURE_FILE := layout.png
+else ifeq ($(CONFIG),l4)
+VARIANT := l4
+FLOW_CONFIG := $(PROJECT)/flow/config_l4.mk
+SIGNOFF_NAME := paulownia_fbc_l4
+OWN := $(BUILD)/l4
+PICTURE_FILE := layout_l4.png
+else
+$(error CONFIG is base or l4, not $(CONFIG))
+endif
+SIGNOFF_CONFIG := $(PROJECT)/signoff/$(SIGNOFF_NAME).toml
 RESULTS := $(WORK)/results/asap7/paulownia_fbc/$(VARIANT)
 LOGS := $(WORK)/logs/asap7/paulownia_fbc/$(VARIANT)
 REPORTS := $(WORK)/reports/asap7/paulownia_fbc/$(VARIANT)
@@ -22,7 +42,7 @@ PIN := taskset -c $(CPUS)
 
 RTL_FILES ?=
 ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK) PLATFORM_DIR=$(KIT) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
@@ -47,7 +67,7 @@ kit:
 # the flow's make at all, so file dates never decide. A stage is recorded
 # only when its inputs still hash as they did before it ran.
 STAGES := $(PYTHON) $(PROJECT)/flow/stage_inputs.py --project $(PROJECT) \
-	--config $(PROJECT)/flow/config.mk --kit $(KIT) \
+	--config $(FLOW_CONFIG) --kit $(KIT) \
 	--results $(RESULTS) --logs $(LOGS) --reports $(REPORTS)
 
 # Run the flow's targets for one stage unless its results stand
@@ -152,13 +172,13 @@ timing-report:
 # area, their power on sign-off's workload activity at TT and the hold slack
 # without them at FF, from the stage databases and the last sign-off run
 hold-breakdown:
-	@mkdir -p $(BUILD)/hold_breakdown
+	@mkdir -p $(OWN)/hold_breakdown
 	FBC_PROJECT=$(PROJECT) FBC_RESULTS=$(RESULTS) FBC_LOGS=$(LOGS) FBC_KIT=$(KIT) \
 	FBC_CLOCK_LAYER="$$($(ORFS) print-FBC_CLOCK_LAYER | sed 's/^[A-Z_]*: //')" \
 	FBC_FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')" \
 	FBC_TT_LIBS="$$($(ORFS) print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
-	FBC_ACTIVITY=$(BUILD)/signoff/paulownia_fbc/activity/activity.tcl FBC_SIGNOFF=$(BUILD)/signoff/paulownia_fbc \
-	FBC_WORK=$(BUILD)/hold_breakdown FBC_REPORT=$(BUILD)/hold_breakdown/hold_breakdown.txt FBC_JOBS=3 \
+	FBC_ACTIVITY=$(BUILD)/signoff/$(SIGNOFF_NAME)/activity/activity.tcl FBC_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) \
+	FBC_WORK=$(OWN)/hold_breakdown FBC_REPORT=$(OWN)/hold_breakdown/hold_breakdown.txt FBC_JOBS=3 \
 	$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/hold_breakdown.tcl
 
 # Violations that the detailed router left
@@ -186,7 +206,7 @@ utilization:
 # constraints. The old views go first, so that none is left from an earlier
 # run, and the check fails on any view that is missing, empty or names the
 # withdrawn shape.
-VIEWS := $(BUILD)/views
+VIEWS := $(OWN)/views
 VIEW_NAME := paulownia_fbc
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
@@ -224,12 +244,12 @@ check-withdrawn:
 
 # Constraints and taps of the placed design, as sign-off judges them before routing
 signoff-early:
-	signoff run $(PROJECT)/signoff/paulownia_fbc.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
 # Spare cells of the final layout: their map, and a check that each is
 # placed, tied and unloaded, with every register within SPARE_REACH um
 SPARE_REACH ?= 30
-SPARE_MAP ?= $(BUILD)/spare_map.rst
+SPARE_MAP ?= $(OWN)/spare_map.rst
 SPARE_SOURCE ?= $(RESULTS)/6_final.odb
 spare-map:
 	FBC_DATABASE=$(RESULTS)/6_final.odb FBC_SPARE_REACH=$(SPARE_REACH) FBC_SPARE_MAP=$(SPARE_MAP) \
@@ -237,27 +257,27 @@ spare-map:
 
 # Four-state simulation of the RTL from unknown flops
 fourstate:
-	$(PIN) $(PROJECT)/tests/fourstate/run.sh --build $(BUILD)/checks/fourstate
+	$(PIN) $(PROJECT)/tests/fourstate/run.sh --build $(OWN)/checks/fourstate
 
 # Scan shift through every chain of a stitched database
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb
 scan-shift:
 	$(PIN) $(PYTHON) $(PROJECT)/tests/scan/scan_shift.py --database $(SCAN_DATABASE) \
-		--kit $(KIT) --build $(BUILD)/checks/scan
+		--kit $(KIT) --build $(OWN)/checks/scan
 
 # Layout picture for the README, from the latest database
 PICTURE_DATABASE ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb)))
 picture:
-	@mkdir -p $(BUILD)/picture
+	@mkdir -p $(OWN)/picture
 	QT_QPA_PLATFORM=offscreen FBC_PICTURE_DATABASE=$(PICTURE_DATABASE) FBC_FLOW_DIR=$(PROJECT)/flow \
-		FBC_PICTURE_RESOLUTION=0.3 FBC_PICTURE=$(BUILD)/picture/layout.png \
+		FBC_PICTURE_RESOLUTION=0.3 FBC_PICTURE=$(OWN)/picture/layout.png \
 		$(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/picture.tcl
-	pngquant 16 --speed 1 --force --output $(PROJECT)/doc/layout.png $(BUILD)/picture/layout.png
+	pngquant 16 --speed 1 --force --output $(PROJECT)/doc/$(PICTURE_FILE) $(OWN)/picture/layout.png
 
 # Every stage to GDS, the project's own checks and the whole sign-off run,
 # whose verdict is the last line
 signoff:
-	$(PROJECT)/tests/signoff.sh
+	CONFIG=$(CONFIG) $(PROJECT)/tests/signoff.sh
 
 # Everything that continuous integration runs
 ci:

@@ -152,6 +152,36 @@ foreach clock [dict keys $insertion_limits] {
   }
 }
 puts $report "port registers: [dict size $port_registers]"
+
+# Each SRAM clock pin's arrival, and the lane registers' arrivals by lane,
+# on clk against its flops' mean: the reach of the tree to the banks
+set keys [dict keys $sinks "clk *"]
+set entries [dict get $sinks [lindex $keys 0]]
+set mean [fbc_flop_mean $entries]
+puts $report "sram  corner  arrival_ps  offset_from_mean_ps"
+set lanes {}
+foreach entry $entries {
+  lassign $entry pin kind middle
+  set name [get_full_name [$pin instance]]
+  if {$kind eq "macro"} {
+    puts $report [format "%-44s %-6s %8.1f %+8.1f" $name $corner $middle [expr {$middle - $mean}]]
+    puts [format "clocks: clk at %s: SRAM %s at %.1f ps (%+.1f from the mean)" $corner $name $middle [expr {$middle - $mean}]]
+  } elseif {$kind eq "flop" && [regexp {g_lane\[([0-9]+)\]} $name -> lane]} {
+    dict lappend lanes $lane $middle
+  }
+}
+puts $report "lane  corner  registers  earliest_ps  mean_ps  latest_ps"
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set times [dict get $lanes $lane]
+  set lane_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  puts $report [format "%-5d %-6s %9d %12.1f %8.1f %9.1f" $lane $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] $lane_mean [tcl::mathfunc::max {*}$times]]
+  puts [format "clocks: clk at %s: lane %d registers %d, %.1f to %.1f ps, mean %.1f ps" $corner $lane \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lane_mean]
+}
+if {![dict size $lanes]} {
+  fail "no lane register on clk"
+}
 close $report
 if {$detail ne ""} {
   close $detail

@@ -83,10 +83,25 @@ def earliest(stages):
     return min(known, key=STAGES.index) if known else "synth"
 
 
+INCLUDE = re.compile(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)([\w.-]+)\s*$", re.M)
+
+
+def config_text(config):
+    # A configuration's text, with the settings files that it includes from
+    # its own folder ahead of it
+    text = open(config).read()
+    parts = []
+    for name in INCLUDE.findall(text):
+        parts.append(config_text(os.path.join(os.path.dirname(config), name)))
+    if re.search(r"^\s*-?include\b", INCLUDE.sub("", text), re.M):
+        fail(f"{config} includes a file that flow/stage_inputs.py cannot follow")
+    return "".join(parts) + text
+
+
 def variable_stages(config, flow_home):
     table = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
     found = {}
-    for match in ASSIGNMENT.finditer(open(config).read()):
+    for match in ASSIGNMENT.finditer(config_text(config)):
         name = match.group(2)
         if name.startswith("FBC_"):
             if name not in OWN_VARIABLES:

@@ -1,7 +1,14 @@
 // Paulownia-FBC top level
 
+// Coder lanes: 3 (paulownia_fbc) or 4 (paulownia_fbc_l4). A configuration
+// selects four with the define FBC_LANES=4 in its design description and
+// its flow settings, so that the units and the bench stay as they are.
+`ifndef FBC_LANES
+`define FBC_LANES 3
+`endif
+
 module paulownia_fbc #(
-    parameter LANES = 3
+    parameter LANES = `FBC_LANES
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -2,7 +2,16 @@
 # Full build and sign-off
 
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_logs
+
+# Configuration: base (paulownia_fbc, three lanes) or l4 (paulownia_fbc_l4)
+config=${CONFIG:-base}
+case $config in
+  base) name=paulownia_fbc; logs=build/signoff_logs ;;
+  l4) name=paulownia_fbc_l4; logs=build/l4/signoff_logs ;;
+  *) echo "SIGNOFF FAIL (not signed off): no configuration $config"; exit 1 ;;
+esac
+export CONFIG=$config
+mkdir -p $logs
 own_passed=0
 own_failed=0
 failures=()
@@ -12,28 +21,28 @@ check() {
   local name=$1
   shift
   echo "signoff: $name: $*"
-  if "$@" > "build/signoff_logs/$name.log" 2>&1; then
+  if "$@" > "$logs/$name.log" 2>&1; then
     own_passed=$((own_passed + 1))
     echo "signoff: $name passed"
   else
     own_failed=$((own_failed + 1))
     failures+=("$name")
-    echo "signoff: $name FAILED; last lines of build/signoff_logs/$name.log:"
-    tail -n 15 "build/signoff_logs/$name.log"
+    echo "signoff: $name FAILED; last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log"
   fi
 }
 
 # Build every stage to GDS and the hand-off views
-echo "signoff: building the layout"
-if ! make gds views > build/signoff_logs/layout.log 2>&1; then
-  tail -n 30 build/signoff_logs/layout.log
+echo "signoff: building the layout of $name"
+if ! make gds views > $logs/layout.log 2>&1; then
+  tail -n 30 $logs/layout.log
   echo "signoff: the layout did not build"
-  echo "SIGNOFF FAIL paulownia_fbc (not signed off): the layout did not build"
+  echo "SIGNOFF FAIL $name (not signed off): the layout did not build"
   exit 1
 fi
 
 # The project's own checks
-final=build/flow/results/asap7/paulownia_fbc/base/6_final.odb
+final=build/flow/results/asap7/paulownia_fbc/$config/6_final.odb
 check route_drc make route-drc
 check scan make scan-shift SCAN_DATABASE=$final
 check fourstate make fourstate
@@ -47,10 +56,10 @@ echo "signoff: own checks: $own_passed passed, $own_failed failed (${failures[*]
 # Setup and hold by mode and corner, and the scan enable tree in shift. This
 # is a report for the record, since sign-off judges slack.
 echo "signoff: timing report"
-if make timing-report > build/signoff_logs/timing_report.log 2>&1; then
-  grep "^timing:" build/signoff_logs/timing_report.log
+if make timing-report > $logs/timing_report.log 2>&1; then
+  grep "^timing:" $logs/timing_report.log
 else
-  tail -n 15 build/signoff_logs/timing_report.log
+  tail -n 15 $logs/timing_report.log
   echo "signoff: the timing report did not run"
 fi
 
@@ -60,4 +69,4 @@ release=()
 if ! grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
   release=(--release)
 fi
-signoff run signoff/paulownia_fbc.toml "${release[@]}"
+signoff run signoff/$name.toml "${release[@]}"

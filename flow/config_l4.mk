@@ -1,0 +1,19 @@
+# Paulownia-FBC four-lane derivative (paulownia_fbc_l4): the base settings
+# with four coder lanes, its own outline and its own spare-cell grid
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Four coder lanes: nine SRAMs (eight 64x64 banks and the header SRAM)
+export VERILOG_DEFINES = -DFBC_LANES=4
+
+# Floorplan
+# Outline from the first four-lane synthesis (doc/specification.rst): a
+# core of 188.838 x 117.720 um (1.60:1) at 54.0% with the macros, in a die
+# with the same 2.16 um margin. The height is an odd multiple of 1.08 um.
+export DIE_AREA = 0 0 193.158 122.040
+export CORE_AREA = 2.160 2.160 190.998 119.880
+
+# Spare cells
+# One cluster at each point of an 8 by 4 grid (23.6 x 29.4 um pitch): 640
+# cells, about 1% of the cells, with every register within 30 um of one
+export FBC_SPARE_GRID = 8 4
