@@ -506,6 +506,37 @@ is an odd multiple of 1.08 um, so that the banks' pins land on the M4
 tracks. A later RTL change must come with a reason from a report, a review
 or a failing test.
 
+Four-lane configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane derivative (``paulownia_fbc_l4``) is the same RTL with
+``LANES`` = 4, selected by the define ``FBC_LANES=4`` in its design
+description (``design_l4.json``) and its flow settings
+(``flow/config_l4.mk``). You build it with ``make CONFIG=l4`` and sign it
+off with ``make signoff CONFIG=l4``. It has nine SRAMs (eight 64x64 banks
+and the header SRAM) and gives one tile every 24 cycles, 2.27 Gsample/s.
+
+Its floorplan follows the three-lane one. Lanes 0 and 1 stand along the
+north edge and lanes 2 and 3 along the south edge, lane 3 at the east end,
+with the same 20 um channels, middle band, header SRAM and pin sides. The
+first synthesis at four lanes (commit ``835c3a9``: 63,470 cells, 9,430.9 um2
+with the scan flops, 2,574.9 um2 of macros) gives a core of 188.838 x
+117.720 um (1.60:1) at 54.0% with the macros, inside a die of 193.158 x
+122.040 um with the same 2.16 um margin. The core height is 109 rows of
+1.08 um. The same 53.5% to 54.5% check stops its floorplan stage.
+
+The clock root stays at the northwest corner, so lane 3's banks, at the
+far end of the south row, are the tree's longest reach. From the root to the
+southeast corner of the core is about 310 um (Manhattan) against 285 um at
+three lanes, so the trunk to the south row is about 9% longer. With the
+three-lane tree's 271 ps of insertion at the slow corner, about 20 ps more
+is expected, which leaves about 60 ps under the 350 ps cap. The SRAM clock
+pins are again taken off the tree while it is built and hung on buffers of
+their own from the nearest leaf, so that each bank is clocked with the
+registers of its own channel and not ahead of them. The clock report
+(``make clock-report``) gives each SRAM's arrival and the lane registers'
+arrivals by lane.
+
 Every macro has a keep-out halo. Signals route on M1 to M7. The power grid
 has rails on M1 and M2, straps on M5 and M6 with a macro grid over the
 banks, M7 straps every 10.8 um, and a mesh on M8 and M9 that carries the

@@ -1,5 +1,4 @@
-# Paulownia-FBC four-lane derivative (paulownia_fbc_l4): the base settings
-# with four coder lanes, its own outline and its own spare-cell grid
+# Paulownia-FBC four-lane flow settings
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 

@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
 # A point is tried against every box again after each move, since the
 # lanes' banks stand close together.
 proc fbc_spare_clear {x y keepouts core} {
+  set x0_point $x
+  set y0_point $y
   for {set pass 0} {$pass < 4} {incr pass} {
     set moved 0
     foreach box $keepouts {
@@ -45,7 +47,31 @@ proc fbc_spare_clear {x y keepouts core} {
       return [list $x $y]
     }
   }
-  utl::error FLW 980 "no place for a spare cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+
+  # Where keep-outs overlap, as between two lanes' banks, the moves can
+  # swing between them. Take the nearest free point straight out from the
+  # grid point instead.
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set distance [expr {$micron / 2}]} {$distance <= 60 * $micron} {incr distance [expr {$micron / 2}]} {
+    foreach {nx ny} [list [expr {$x0_point - $distance}] $y0_point [expr {$x0_point + $distance}] $y0_point \
+                       $x0_point [expr {$y0_point - $distance}] $x0_point [expr {$y0_point + $distance}]] {
+      if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} {
+        continue
+      }
+      set free 1
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$nx > $x0 && $nx < $x1 && $ny > $y0 && $ny < $y1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $nx $ny]
+      }
+    }
+  }
+  utl::error FLW 980 "no place for a spare cluster near ([expr {$x0_point / double($micron)}], [expr {$y0_point / double($micron)}])"
 }
 
 # Place one cluster at each point of a regular grid over the core. Each

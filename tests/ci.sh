@@ -37,9 +37,23 @@ cases_current() {
   python3 model/make_cases.py build/ci/cases && diff -r tests/cases build/ci/cases
 }
 
+# The four-lane design description is the three-lane one with FBC_LANES=4
+designs_agree() {
+  python3 - "$@" <<'PYTHON'
+import json, sys
+base, l4 = (json.load(open(name)) for name in sys.argv[1:3])
+defines = l4.pop("defines", None)
+if defines != {"FBC_LANES": "4"} or "defines" in base or base != l4:
+    sys.exit(f"{sys.argv[2]} is not {sys.argv[1]} with the single define FBC_LANES=4")
+print(f"{sys.argv[2]} is {sys.argv[1]} with FBC_LANES=4")
+PYTHON
+}
+
+step designs designs_agree design.json design_l4.json
 step model python3 model/test_model.py
 step cases cases_current
 step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step bench_l4 signoff_verdict PARTIAL run signoff/paulownia_fbc_l4.toml --only lock,design,bench,goals --out build/signoff/ci_l4
 step fourstate tests/fourstate/run.sh --build build/ci/fourstate
 step flow make flow
 step goals signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only bench,size,placement,goals -D layout=3_place --out build/signoff/ci_goals
