@@ -1,0 +1,264 @@
+Four lanes: first full pass
+===========================
+
+The four-lane derivative ``paulownia_fbc_l4`` is the RTL of release 1.2
+with ``LANES`` = 4, set by the define ``FBC_LANES=4`` in ``design_l4.json``
+and ``flow/config_l4.mk`` (doc/specification.rst, Four-lane configuration).
+This record is its first pass from synthesis to sign-off, with the
+three-lane release beside it. Nothing was tuned for four lanes beyond the
+outline, the spare grid and the fallback for a spare cluster whose point
+falls inside a bank's keep-out.
+
+The run is one ``make signoff CONFIG=l4 CPUS=0-7`` in the checkout of
+``550679c``, with ``build/`` linked to an empty folder and the locked limits
+beside it, on 8 cores. The three-lane figures are from release
+1.2's run (``859a491``, runs/release_1_2.rst) unless a line says otherwise;
+the renewal run of the three-lane block on the same commit is below.
+
+Synthesis
+---------
+
+Cells by unit from each run's ``synth_stat.txt`` (Yosys, LVT and SLVT, no
+full-adder cells, the units kept as modules), printed by
+``flow/synthesis_units.py``. The three-lane column is the renewal run's
+synthesis of ``550679c``, whose netlist equals release 1.2's but for source
+attributes. Counts are before the scan swap, the tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Cells, 3 lanes
+     - Cells, 4 lanes
+     - Flops, 3 lanes
+     - Flops, 4 lanes
+     - Area, 3 lanes (um2)
+     - Area, 4 lanes (um2)
+   * - ``fbc_lane``, each
+     - 9,643 to 9,755
+     - 9,635 to 9,757
+     - 2,126
+     - 2,126
+     - 1,733.5 to 1,737.4
+     - 1,732.7 to 1,736.1
+   * - ``fbc_wavelet``
+     - 12,673
+     - 12,426
+     - 2,845
+     - 2,846
+     - 1,849.5
+     - 1,827.6
+   * - ``fbc_header_buffer``
+     - 6,404
+     - 6,851
+     - 955
+     - 955
+     - 1,492.6
+     - 1,551.9
+   * - ``fbc_packer``
+     - 2,526
+     - 3,252
+     - 382
+     - 382
+     - 320.8
+     - 366.7
+   * - ``fbc_tile_assembler``
+     - 1,946
+     - 1,934
+     - 472
+     - 472
+     - 269.8
+     - 267.1
+   * - ``fbc_control``
+     - 293
+     - 305
+     - 46
+     - 46
+     - 36.8
+     - 36.4
+   * - top level and divider
+     - 29
+     - 29
+     - 4
+     - 4
+     - 3.1
+     - 3.3
+   * - all
+     - 52,963
+     - 63,470
+     - 11,082
+     - 13,209
+     - 9,179.0
+     - 10,990.5
+
+Buffers are 3,916 and 4,897 of those cells. The four-lane netlist has nine
+SRAMs, eight ``fakeregfile_64x64`` and one ``fakeram_256x64``, and no
+``fakeram7_128x64`` (``make check-withdrawn``, run inside ``make
+signoff``). runs/synthesis_lanes.rst counted 63,549 cells at four lanes on
+the RTL of ``b184131``. The packer (round robin over four lanes' beats,
++726 cells) and the header buffer (four headers a cycle, +447) grow; the
+lanes are the same. 63,470 cells stay under the ceiling of 100,000.
+
+Floorplan
+---------
+
+The outline is sized from this synthesis (9,430.9 um2 of cells after the
+scan swap, 2,574.9 um2 of macros) at 54% and 1.6:1: core 188.838 x
+117.720 um (109 rows), die 193.158 x 122.040 um, a die area of
+23,573.0 um2 against the three-lane 19,805 um2. ``make check-floorplan
+CONFIG=l4`` on the placed database passed every item::
+
+    PASS  starting utilization 53.99% with macros, window 53.5% to 54.5%
+    PASS  die 0.000 0.000 193.158 122.040 um, fixed 0.000 0.000 193.158 122.040
+    PASS  core 2.160 2.160 190.998 119.880 um, fixed 2.160 2.160 190.998 119.880
+    INFO  placed utilization 54.2% with macros, taps and buffers (9477 um2 cells, 2575 um2 macros)
+    PASS  9 macros: 4 lanes of banks and 1 header SRAM
+    PASS  lane 2: both banks flush with the south edge
+    PASS  lane 3: 20.00 um channel between the bank pin edges
+    PASS  lanes stacked north over south in columns, west to east
+    PASS  lane rows start 62.9 um east of the core's west edge, beyond its west third
+    PASS  pins by side: northwest 2 south 134 east 258 west 107 supply 2
+    PASS  chains balanced: 822 to 823 flops
+    PASS  64 spare flops, 0 of them on a chain
+
+(a selection; every lane and bank had its own lines, all passed). The pins
+stand on the same sides as at three lanes.
+
+Spare cells
+-----------
+
+The 8 by 4 grid gives 32 clusters of 20 cells, 640 spare cells, 1.0% of the
+placed cells. Cluster ``spare_05``'s grid point (108.4, 16.9) falls where
+lane 2's east bank and lane 3's west bank keep-outs meet on the south row;
+the spare script moved it to the nearest free point straight out, (120.4,
+16.9).
+
+Placement
+---------
+
+Worst setup path of each pair of units among the 2,177 worst endpoints at
+SS, ideal clocks, placement parasitics, on each configuration's
+``3_place.odb``, from ``flow/placement_paths.tcl`` (excerpt)::
+
+    four lanes                                 slack   endpoints
+    port -> packer                          208.3 ps   191  m_pay_tready -> u_packer/m_pay_tdata[127]
+    port -> tile_assembler                  240.9 ps   227
+    packer -> port                          241.8 ps   190
+    wavelet -> wavelet                      259.8 ps   270
+    wavelet -> lane 3                       325.0 ps   275  u_wavelet/write_quad[1] -> g_lane[3].u_lane/u_slots/descriptor[1][34]
+    lane 0 -> packer                        361.1 ps    59
+    lane 0 -> header_buffer                 365.3 ps    23
+    lane 2 -> packer                        383.5 ps    59
+    lane 3 -> packer                        390.9 ps    61
+    header_buffer -> header_buffer          431.4 ps    36
+    wavelet -> lane 0                       439.0 ps    50
+
+    three lanes
+    port -> packer                          185.7 ps   191  m_pay_tready -> u_packer/m_pay_tuser[22]
+    port -> tile_assembler                  212.3 ps   227
+    wavelet -> wavelet                      298.6 ps   326
+    packer -> port                          323.8 ps   191
+    lane 2 -> packer                        368.5 ps   160
+    lane 0 -> packer                        402.1 ps    14
+    lane 0 -> header_buffer                 415.0 ps   111
+    wavelet -> lane 0                       425.2 ps    81
+    packer -> packer                        427.4 ps    13
+
+The worst slack is +208.3 ps at four lanes against +185.7 ps at three, both
+on the payload ready port into the packer, and TNS is 0. Of the paths that
+four lanes change: the wavelet's write bus to lane 3, the far lane at the
+east end of the south row, is the one new path among the worst, at
++325.0 ps against +425.2 ps for the worst lane at three lanes, a loss of
+100 ps with 266 ps still to the 59 ps floor. The packer's four-way round
+robin (lane to packer +361.1 to +390.9 ps, packer to packer not among the
+worst) and the header window's wider in-flight count (lane to header
+buffer +365.3 ps, header buffer to itself +431.4 ps) are no worse than at
+three lanes. Setup before the tree therefore meets the 5% floor with
+about 150 ps to spare.
+
+Clock tree
+----------
+
+The root is at the northwest corner as at three lanes. From the tree
+stage's log (placement estimate, SS)::
+
+    clock tree with port registers balanced: clk at slow: 13186 sinks, insertion 314.1 ps (late 340.2), skew 49.0 ps, mean 279.6 ps, worst port register -14.4 ps
+    clock tree with port registers balanced: ctl_clk at slow: 46 sinks, insertion 294.7 ps (late 317.8), skew 1.1 ps, mean 294.1 ps, worst port register +0.6 ps
+    SRAM g_lane[0].u_lane/u_bank0/u_macro at 292.9 ps (+13.3 from the mean)
+    SRAM g_lane[0].u_lane/u_bank1/u_macro at 292.1 ps (+12.5 from the mean)
+    SRAM g_lane[1].u_lane/u_bank0/u_macro at 294.8 ps (+15.2 from the mean)
+    SRAM g_lane[1].u_lane/u_bank1/u_macro at 296.3 ps (+16.8 from the mean)
+    SRAM g_lane[2].u_lane/u_bank0/u_macro at 311.4 ps (+31.9 from the mean)
+    SRAM g_lane[2].u_lane/u_bank1/u_macro at 311.2 ps (+31.7 from the mean)
+    SRAM g_lane[3].u_lane/u_bank0/u_macro at 289.8 ps (+10.2 from the mean)
+    SRAM g_lane[3].u_lane/u_bank1/u_macro at 291.8 ps (+12.2 from the mean)
+    SRAM u_header_buffer/u_ram/u_macro at 292.6 ps (+13.0 from the mean)
+    lane 0 registers 2116, 266.4 to 282.4 ps, mean 273.4 ps
+    lane 1 registers 2116, 274.2 to 293.8 ps, mean 282.2 ps
+    lane 2 registers 2116, 266.8 to 296.8 ps, mean 280.9 ps
+    lane 3 registers 2116, 265.2 to 280.7 ps, mean 274.0 ps
+
+The insertion delay at SS rose from 299.3 ps (release 1.2's trial, same
+estimate) to 314.1 ps, about the 20 ps that the specification expected,
+and stays 36 ps under the 350 ps cap. Lane 3, the farthest lane, is not
+the latest: its registers average 274.0 ps and its banks 10 to 12 ps after
+the mean. Lane 2's banks are the latest, 31.7 and 31.9 ps after the mean,
+because each hangs on a buffer of its own beside the nearest leaf buffer
+of lane 2's clock, and for lane 2's west bank (``macro_clock_6``) that leaf
+buffer stood 17.1 um from the pins. As built, the worst port register was
++31.6 ps from the mean; the step moved three late port registers to earlier
+leaf nets and found no leaf in reach for a fourth (``clock tree: 3 port
+registers more than 15 ps late moved to earlier leaf nets, 1 with none in
+reach``), and after the repair the worst port register read -14.4 ps.
+The post-tree hold repair placed 899 buffers (three lanes: 717), and the
+tree left setup at +135.3 ps at SS.
+
+Global route
+------------
+
+No overflow, 24.6% of the adjusted capacity used, 525,893 um of wire. The
+fix after global route found 113 endpoints under 6 ps at FF and placed 113
+buffers, none held back by setup; the estimate then read +128.2 ps of setup
+at SS (three lanes: +102.8 ps). The stage's fast-corner minimum slack of
+-79.8 ps (three lanes: -76.1 ps) is the mixed-corner latency of
+``ctl_clk`` that sign-off, one corner at a time, does not see.
+
+Detailed route
+--------------
+
+The router converged to no violation in seven passes, 2 h 35 min in all,
+against 63 minutes at three lanes (runs/frozen_layout.rst)::
+
+    [INFO DRT-0199]   Number of violations = 20541.    (pass 0, 40 min)
+    [INFO DRT-0199]   Number of violations = 2462.     (pass 1, 61 min)
+    [INFO DRT-0199]   Number of violations = 1779.     (pass 2, 38 min)
+    [INFO DRT-0199]   Number of violations = 25.       (pass 3, 14 min)
+    [INFO DRT-0199]   Number of violations = 0.        (pass 6)
+    [INFO DRT-0267] cpu time = 19:11:25, elapsed time = 02:34:43, memory = 20769.48 (MB), peak = 23365.82 (MB)
+
+404,077 um of wire and 682,055 vias; antenna checks found no violation.
+The first pass ran alone on the machine; from the second on, the
+three-lane renewal run's own detailed route ran beside it on the other
+seven cores, so passes 1 to 3 are slower than the design alone would
+give (memory bandwidth is shared), and the times are not a fair measure of
+the design. The peak of 23.4 GB against about 20.4 GB at three lanes
+leaves no room for two such runs on this machine's 47 GB: both together
+came within 3.8 GB of its memory.
+
+ECO
+---
+
+Two rounds of hold repair on the routed layout, each with a detailed route
+of the changed nets::
+
+    eco: round 1: 30 endpoints below 5 ps of hold at the fast corner, worst -3.5 ps
+    eco: round 1: 0 hold cells on setup paths under 59 ps at the slow corner
+    eco: round 1: 30 cells inserted, 0 endpoints held back by setup so far, 0 ports or names not found
+    eco: round 1 routed, 0 nets routed again for pins without access, 0 router violations left
+    eco: round 2: 1 endpoints below 5 ps of hold at the fast corner, worst 3.8 ps
+    eco: round 2: 1 cells inserted, 0 endpoints held back by setup so far, 0 ports or names not found
+
+At three lanes the ECO took one round of 8 cells. Round 1's detailed route
+of the changed nets took about 50 minutes here, next to the three-lane
+route.
