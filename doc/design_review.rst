@@ -196,3 +196,66 @@ test or run that covers it, or says that it is still open.
      - Run ``ctl_reset``: a write and a read presented across the edges
        that sample the reset, outputs checked low at each ``ctl_clk``
        edge, ``BUDGET`` read back as 64.
+
+Lane count
+----------
+
+The block is built at three lanes (``paulownia_fbc``, release 1.2) and at
+four (``paulownia_fbc_l4``, the same RTL with ``FBC_LANES=4``). The findings
+below depend on the lane count, so each was looked at again at four lanes.
+The others, DR-3, DR-4, DR-6, DR-7, DR-12, DR-14 and DR-15, concern the
+tile assembler's input handling, the header word packing by tile number,
+the clock divider and the control slave, whose logic does not change with
+the lane count; their bench runs passed at four lanes too. The four-lane figures are from its first full pass,
+runs/four_lanes_first_pass.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 50
+
+   * - Id
+     - How it depends on the lane count
+     - What the four-lane runs showed
+   * - DR-1
+     - LANES x 8 + 2 tiles of an old frame can be in slots or contexts:
+       34 at three lanes, 42 at four.
+     - Bench run ``budgets`` passed at four lanes on RTL, every tile
+       equal to the model.
+   * - DR-2
+     - The round robin gives each lane one tile in every LANES tiles, so
+       ``tile_cycles`` is 96 / LANES: 32 at three lanes, 24 at four. The
+       count per lane (3 x steps) does not change.
+     - Bench run ``workload`` passed with ``FIGURE tile_cycles 24``,
+       ``lane_tile_cycles`` 96 and ``gsample_per_s`` 2.2667, equal to the
+       model on RTL.
+   * - DR-5
+     - One clock gate per lane: four lane gates and the wavelet's.
+     - The four-state simulation has always built the top with
+       ``LANES`` = 4 (its bench sets the parameter), so it checks all
+       four lane gates in both configurations.
+   * - DR-8
+     - The decision chain is inside a lane and does not grow, but the
+       tree's reach to lane 3's banks, at the far end of the south row,
+       adds insertion delay, and the wavelet's write bus reaches a fourth
+       lane.
+     - Before the tree, the worst path at SS was +208.3 ps (three lanes
+       +185.7 ps), the wavelet's write bus to lane 3 at +325.0 ps against
+       +425.2 ps for the worst wavelet-to-lane path at three lanes
+       (lane 0).
+   * - DR-9
+     - Each lane's channel holds the same logic, but eight banks take
+       hold buffers on their inputs, and the outline grows to keep 54%.
+     - Sign-off figures in runs/four_lanes_first_pass.rst.
+   * - DR-10
+     - Eight banks at 1.0 mW each against six.
+     - Sign-off figures in runs/four_lanes_first_pass.rst.
+   * - DR-11
+     - The clock's mean arrival moves with the fourth lane's registers,
+       and the port registers stay at the west and east edges.
+     - After the tree the worst port register of ``clk`` was -14.4 ps
+       from the mean at SS, with three late ones moved to earlier leaf
+       nets.
+   * - DR-13
+     - Up to 42 tiles in flight against the window of 64 numbers.
+     - Bench run ``random2`` passed at four lanes on RTL, headers equal
+       to the model.

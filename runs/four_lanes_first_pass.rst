@@ -249,8 +249,8 @@ came within 3.8 GB of its memory.
 ECO
 ---
 
-Two rounds of hold repair on the routed layout, each with a detailed route
-of the changed nets::
+Three rounds of hold repair on the routed layout, each with a detailed
+route of the changed nets, and a fourth measurement::
 
     eco: round 1: 30 endpoints below 5 ps of hold at the fast corner, worst -3.5 ps
     eco: round 1: 0 hold cells on setup paths under 59 ps at the slow corner
@@ -258,7 +258,13 @@ of the changed nets::
     eco: round 1 routed, 0 nets routed again for pins without access, 0 router violations left
     eco: round 2: 1 endpoints below 5 ps of hold at the fast corner, worst 3.8 ps
     eco: round 2: 1 cells inserted, 0 endpoints held back by setup so far, 0 ports or names not found
+    eco: round 3: 1 endpoints below 5 ps of hold at the fast corner, worst 4.9 ps
+    eco: round 3: 1 cells inserted, 0 endpoints held back by setup so far, 0 ports or names not found
+    eco: round 4: 0 endpoints below 5 ps of hold at the fast corner, worst 5.0 ps
+    eco: 32 cells in 3 rounds of repair
 
-At three lanes the ECO took one round of 8 cells. Round 1's detailed route
-of the changed nets took about 50 minutes here, next to the three-lane
-route.
+At three lanes the ECO took one round of 8 cells, in the renewal run as in
+release 1.2. Each round's detailed route works over the whole routed
+layout, and took 30 to 50 minutes here with the three-lane run beside it:
+the ECO stage took about 2 h 20 min for 32 cells. Rounds 2 and 3 each moved one
+endpoint by about a picosecond across the ECO's 5 ps margin.
