@@ -268,3 +268,224 @@ release 1.2. Each round's detailed route works over the whole routed
 layout, and took 30 to 50 minutes here with the three-lane run beside it:
 the ECO stage took about 2 h 20 min for 32 cells. Rounds 2 and 3 each moved one
 endpoint by about a picosecond across the ECO's 5 ps margin.
+
+Sign-off
+--------
+
+The run ended::
+
+    FAIL  clocks       14 of 16 items passed, 943 s
+    figures: bench_lanes=4 bench_tile_cycles=24 bench_cycles=6470 synth_cells=63461 die_area_um2=23573 core_area_um2=22230 cell_area_um2=9753.4 wire_length_um=4.0403e+05 power_mw=36.601 period_ns=1.1765 setup_slack_ns=0.15677 hold_slack_ns=0.002312 ...
+    SIGNOFF FAIL paulownia_fbc_l4 (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels
+
+All eight own checks passed (router, scan shift on the final netlist with
+35 checks, four-state simulation, withdrawn shape, clock report, SLVT share,
+utilization, spare cells). The lock, goals (four of four: ``lanes`` 4,
+``lane_tile_cycles`` 96, ``gsample_per_s`` 2.2667), bench, gate simulation,
+equivalence, LVS, DRC, IR and power passed. Two checks failed, both now
+rows of signoff/pending:
+
+- ``clocks``, item ``slew`` at TT in ``func`` and ``shift``: 80.1 ps
+  against 60 ps on 3 of 13,223 clock pins. The three pins are
+  ``u_wavelet/drain_desc[39]``, ``[44]`` and ``[45]``. They hang on the leaf
+  net ``clknet_2_3__leaf_u_wavelet/drain_desc_clk`` behind the wavelet's
+  drain clock gate, whose ``BUFx16f`` stands at (149.2, 92.1) um with five
+  of its sinks within 12 um, while these three registers sit at x = 60 to
+  62 um, about 88 um of leaf wire away. A TT session of sign-off's own
+  database and SPEF (a scratch script, not kept) gave the slews::
+
+      driver clkbuf_2_3__f_u_wavelet/drain_desc_clk BUFx16f_ASAP7_75t_SL at 149.202 92.07
+      sink u_wavelet/drain_desc[0]  slew 19.6 at 147.7 90.2
+      sink u_wavelet/drain_desc[39] slew 80.1 at 62.4 98.8
+      sink u_wavelet/drain_desc[44] slew 80.1 at 62.4 99.1
+      sink u_wavelet/drain_desc[45] slew 80.1 at 60.2 97.2
+
+  The drain registers feed the write bus to all four lanes and are spread
+  from x = 60 to 151 um. The tree builder clustered three western ones into
+  an eastern leaf, and nothing after it limits a clock leaf's length. The
+  three-lane tree had no such leaf. Not fixed in this pass.
+- ``record``: runs/signoff.csv has no row for ``paulownia_fbc_l4``. Its
+  figures are to be recorded once the four-lane layout closes.
+
+Figures
+-------
+
+Four lanes from this run; three lanes from release 1.2's run (859a491),
+which the renewal run below repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Figure
+     - Three lanes (1.2)
+     - Four lanes (first pass)
+     - Source
+   * - Cells, synthesized
+     - 52,956
+     - 63,461
+     - sign-off size
+   * - Placed cells
+     - 53,852
+     - 64,391
+     - sign-off placement
+   * - Cell area (um2)
+     - 8,203.4
+     - 9,753.4
+     - sign-off placement
+   * - Die, core (um)
+     - 178.038 x 111.240, 173.718 x 106.920
+     - 193.158 x 122.040, 188.838 x 117.720
+     - sign-off placement
+   * - Die area (um2)
+     - 19,805
+     - 23,573
+     - sign-off placement
+   * - Utilization with macros, final
+     - 56.0% (renewal run)
+     - 55.9%
+     - sign-off placement
+   * - Setup at SS, ``func`` (ps)
+     - +115.1
+     - +156.8
+     - sign-off
+   * - Setup at FF, ``func`` (ps)
+     - +310 (renewal run)
+     - +323.2
+     - sign-off
+   * - Hold at SS, ``func`` and ``shift`` (ps)
+     - +6.1, +6.1
+     - +12.8, +2.3
+     - sign-off
+   * - Hold at FF, ``func`` and ``shift`` (ps)
+     - +5.1, +5.1
+     - +5.1, +5.1
+     - sign-off
+   * - Hold cells (after the tree, after global route, ECO)
+     - 760 (717, 35, 8)
+     - 1,044 (899, 113, 32)
+     - flow logs
+   * - Insertion at SS, ``clk`` and ``ctl_clk`` (ps)
+     - 271.2, 258.8
+     - 298.7, 271.5
+     - ``make clock-report``
+   * - Insertion at FF, ``clk`` and ``ctl_clk`` (ps)
+     - 190.2, 176.3
+     - 207.8, 183.0
+     - ``make clock-report``
+   * - Skew of ``clk`` at SS, own script and sign-off (ps)
+     - 48.1, 48.0
+     - 61.1, 49.6
+     - ``make clock-report``, sign-off
+   * - Worst port register from the mean, SS and FF (ps)
+     - -18.4, +16.3
+     - -16.2, -14.5
+     - ``make clock-report``
+   * - Clock slew at TT (ps, limit 60)
+     - within
+     - 80.1 on 3 pins, failed
+     - sign-off
+   * - IR drop, VDD and VSS
+     - 0.82% (5.7 mV), 0.91% (6.4 mV)
+     - 0.90% (6.27 mV), 0.86% (6.01 mV), both at ``macro_clock_6``
+     - sign-off ir
+   * - Workload power at TT (mW)
+     - 29.44
+     - 36.60 (macros 8.62, clock 9.89, leakage 0.121)
+     - sign-off power
+   * - SLVT share
+     - 1.5%
+     - 1.4% (929 of 64,391 cells)
+     - ``make vt-share``
+   * - Router violations, deck
+     - 0, clean
+     - 0, clean (52 of 260 windows; 34,941 markers in 16 rules that stock blocks break, not judged)
+     - sign-off routing and drc
+   * - Spare cells
+     - 560 in 28 clusters, 69.8 um2, every register within 27.4 um
+     - 640 in 32 clusters, 79.8 um2, every register within 28.4 um
+     - ``make spare-map``
+   * - Wire (um), vias
+     - 340,350
+     - 404,032, 682,418
+     - sign-off routing
+   * - Bench, tile cycles
+     - 32 (3 lanes)
+     - 24, ``lane_tile_cycles`` 96, 2.2667 Gsample/s
+     - sign-off bench and goals
+   * - Wall time of ``make signoff``
+     - 2 h 10 min
+     - 6 h 41 min, beside the three-lane run
+     - runs
+
+Each bank's clock arrival and the lane registers' by lane, extracted, from
+``make clock-report``::
+
+    clocks: clk at slow: SRAM g_lane[0].u_lane/u_bank0/u_macro at 269.7 ps (+13.7 from the mean)
+    clocks: clk at slow: SRAM g_lane[0].u_lane/u_bank1/u_macro at 263.0 ps (+7.0 from the mean)
+    clocks: clk at slow: SRAM g_lane[1].u_lane/u_bank0/u_macro at 271.8 ps (+15.8 from the mean)
+    clocks: clk at slow: SRAM g_lane[1].u_lane/u_bank1/u_macro at 271.5 ps (+15.5 from the mean)
+    clocks: clk at slow: SRAM g_lane[2].u_lane/u_bank0/u_macro at 295.3 ps (+39.3 from the mean)
+    clocks: clk at slow: SRAM g_lane[2].u_lane/u_bank1/u_macro at 298.7 ps (+42.7 from the mean)
+    clocks: clk at slow: SRAM g_lane[3].u_lane/u_bank0/u_macro at 264.9 ps (+8.9 from the mean)
+    clocks: clk at slow: SRAM g_lane[3].u_lane/u_bank1/u_macro at 265.6 ps (+9.6 from the mean)
+    clocks: clk at slow: SRAM u_header_buffer/u_ram/u_macro at 269.4 ps (+13.4 from the mean)
+    clocks: clk at slow: lane 0 registers 2116, 237.6 to 255.6 ps, mean 246.7 ps
+    clocks: clk at slow: lane 1 registers 2116, 248.7 to 269.5 ps, mean 257.3 ps
+    clocks: clk at slow: lane 2 registers 2116, 242.8 to 287.1 ps, mean 264.5 ps
+    clocks: clk at slow: lane 3 registers 2116, 240.0 to 263.8 ps, mean 249.7 ps
+
+The latest sink of ``clk`` is lane 2's west bank, so the insertion delay of
+298.7 ps is that bank's, 51 ps under the cap; lane 3, at the far end, is
+among the earliest. Lane 2's banks hang on buffers beside leaf buffers 17
+um from their pins, and lane 2's registers spread over 44 ps against 18 to
+24 ps in the other lanes. The skew that sign-off counts (49.6 ps) leaves
+out the macros' pins.
+
+The bench's workload run gave 24 cycles a tile, equal to the model's, on
+RTL, and the gate simulation passed every run, the workload run among them,
+on the synthesized and the final netlist from three random starts and from
+all ones.
+
+Three-lane renewal
+------------------
+
+The RTL change that selects the lane count (the define ``FBC_LANES``,
+default 3) leaves the three-lane netlist equal to release 1.2's but for
+source attributes. A fresh clone of ``550679c`` beside the locked limits,
+with ``build/`` linked to an empty folder, ran ``make grt`` and then ``make
+signoff`` on ``CPUS=8-14`` (about 27 minutes, then 4 h 10 min, beside the
+four-lane run, which slowed its detailed route and ECO). The tree, the fix
+after global route and the ECO gave release 1.2's counts and slacks
+(717, 35 and 8 hold cells, +102.8 ps at global route). All eight own checks
+passed, and it ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with ``setup_slack_ns=0.1151``, ``hold_slack_ns=0.005054`` and
+``power_mw=29.437``, release 1.2's figures.
+
+CI
+--
+
+``make ci`` through ``.ci/run`` in a fresh clone of ``1b405b3``, with an
+empty ``HOME`` and ``CPUS=0-7``, passed: 9 passed, 0 failed, in 1,421 s.
+The four-lane step (``bench_l4``: lock, design, bench and goals of
+``paulownia_fbc_l4``) took 42 s and the design-description step under a
+second. The run shared its cores with the four-lane flow's last stages, and
+its flow step took 1,053 s; release 1.2's CI took 961 s in all on idle
+cores. A CI run on idle cores with the four-lane step was not made.
+
+Not done
+--------
+
+- The clock slew failure above, and the record row.
+- The hold-cell breakdown by class (``make hold-breakdown CONFIG=l4``).
+- A quiet-machine wall time for the four-lane flow: every stage from
+  detailed route on ran beside the three-lane run, and the two detailed
+  routes together came within 3.8 GB of the machine's 47 GB, and within
+  0.1 GB during the ECOs.
+- Lane 2's bank arrivals (+39 and +43 ps from the mean at SS) pass every
+  check, but they are the tree's latest sinks, and a hold or setup path
+  into those banks was not read separately.
