@@ -189,5 +189,23 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 ECO router, 0 deck
      - 8,203.4 um2 of cells
+   * - Four lanes, first full pass (four_lanes_first_pass.rst)
+     - 550679c
+     - sign-off, FAIL on clocks (TT slew) and record
+     - +156.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,753.4 cells, die 23,573
+   * - Three lanes, renewal of release 1.2 (four_lanes_first_pass.rst)
+     - 550679c
+     - sign-off, PASS, record compared
+     - +115.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,203.4 cells, die 19,805
 
 The function checks are recorded in function_checks.rst.

@@ -435,7 +435,9 @@ Each bank's clock arrival and the lane registers' by lane, extracted, from
     clocks: clk at slow: lane 2 registers 2116, 242.8 to 287.1 ps, mean 264.5 ps
     clocks: clk at slow: lane 3 registers 2116, 240.0 to 263.8 ps, mean 249.7 ps
 
-The latest sink of ``clk`` is lane 2's west bank, so the insertion delay of
+In the three-lane renewal run the banks were +14.5 to +20.7 ps from the
+mean at SS, lane 2's the latest there too. The latest sink of ``clk`` at
+four lanes is lane 2's west bank, so the insertion delay of
 298.7 ps is that bank's, 51 ps under the cap; lane 3, at the far end, is
 among the earliest. Lane 2's banks hang on buffers beside leaf buffers 17
 um from their pins, and lane 2's registers spread over 44 ps against 18 to

@@ -65,6 +65,55 @@ Open, in `signoff/pending`:
   hundred times the spares' leakage. With this item
   open, the release run is `signoff run` and not `signoff run --release`.
 
+## Four-lane configuration
+
+`paulownia_fbc_l4` is the same RTL with four lanes, eight 64x64 banks and
+the header SRAM, at one tile every 24 cycles (2.27 Gsample/s). You build it
+with `make CONFIG=l4` targets and sign it off with `make signoff
+CONFIG=l4`. Its results go to the flow variant `l4` and `build/l4/`, and
+its sign-off configuration is `signoff/paulownia_fbc_l4.toml` with the
+design description `design_l4.json` (define `FBC_LANES=4`). The outline,
+die 193.158 x 122.040 um and core 188.838 x 117.720 um, is in the
+specification's Four-lane configuration section.
+
+![Routed four-lane layout](doc/layout_l4.png)
+
+It is not signed off. Its first full pass (`make signoff CONFIG=l4` on
+`550679c`, runs/four_lanes_first_pass.rst) ended `SIGNOFF FAIL
+paulownia_fbc_l4: 28 passed; failed: clocks, record`, with all eight own
+checks passed. Open, in `signoff/pending`:
+
+- Clock slew at TT is 80.1 ps against 60 ps on three wavelet registers
+  (`u_wavelet/drain_desc[39]`, `[44]`, `[45]`) that the tree hung on a
+  leaf 88 um away.
+- runs/signoff.csv has no row for the configuration yet.
+
+| Figure | Three lanes (1.2) | Four lanes (first pass) |
+|---|---|---|
+| Setup at SS, `func` | +115.1 ps | +156.8 ps |
+| Hold at FF, `func` and `shift` | +5.1 ps | +5.1 ps (+2.3 ps at SS in `shift`) |
+| Insertion at SS, `clk` and `ctl_clk` | 271.2, 258.8 ps | 298.7, 271.5 ps |
+| Skew of `clk` at SS (own script) | 48.1 ps | 61.1 ps |
+| Worst port register, SS and FF | -18.4, +16.3 ps | -16.2, -14.5 ps |
+| Latest bank from the mean at SS | lane 2, +20.7 ps (renewal run) | lane 2, +42.7 ps |
+| Cells synthesized, placed | 52,956, 53,852 | 63,461, 64,391 |
+| Cell area, die area | 8,203.4, 19,805 um2 | 9,753.4, 23,573 um2 |
+| Hold cells | 760 | 1,044 |
+| IR drop, VDD and VSS | 0.82%, 0.91% | 0.90%, 0.86% |
+| Workload power at TT | 29.44 mW | 36.60 mW |
+| SLVT share | 1.5% | 1.4% |
+| Spare cells | 560, within 27.4 um | 640, within 28.4 um |
+| Router and deck | clean | clean |
+| Bench | 32 cycles a tile | 24 cycles a tile, equal to the model on RTL and both netlists |
+| Wall time of `make signoff` | 2 h 10 min | 6 h 41 min, beside a three-lane run |
+
+The same pass showed that release 1.2 still builds: a fresh clone of
+`550679c` ran `make signoff` to `SIGNOFF PASS paulownia_fbc: 30 passed`
+with `record` compared (19 of 19), so the lane-count define left the
+three-lane block as released. CI runs the four-lane lock, design, bench and
+goals checks beside the three-lane ones, which cost 42 s; the whole CI
+passed in 1,421 s on cores shared with the flow (`1b405b3`).
+
 ## Release 1.1
 
 Release 1.1 is commit `2d39996`, with its runs/signoff.csv renewed in
@@ -165,7 +214,7 @@ signs the block off.
 | `make fourstate` | The four-state reset simulation |
 | `make hold-breakdown` | Sorts the final layout's hold cells by the paths that they repair, with their area, power and the hold slack without them, after `make signoff` |
 | `make spare-map` | Writes the spare map of the final layout (to `build/spare_map.rst` unless `SPARE_MAP` names another file, with the cell list beside it as `.csv`) and checks that every spare cell is placed, tied and unloaded, and every register within 30 um of a cluster |
-| `make picture` | Writes `doc/layout.png` from the latest database |
+| `make picture` | Writes `doc/layout.png` (`doc/layout_l4.png` with `CONFIG=l4`) from the latest database |
 
 Each stage is redone only when the content of its inputs (RTL, constraints,
 hook scripts, settings and the kit copy) differs from those it last ran
