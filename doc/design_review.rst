@@ -206,7 +206,8 @@ below depend on the lane count, so each was looked at again at four lanes.
 The others, DR-3, DR-4, DR-6, DR-7, DR-12, DR-14 and DR-15, concern the
 tile assembler's input handling, the header word packing by tile number,
 the clock divider and the control slave, whose logic does not change with
-the lane count; their bench runs passed at four lanes too. The four-lane figures are from its first full pass,
+the lane count; their bench runs passed at four lanes too, on RTL and on both
+netlists. The four-lane figures are from its first full pass,
 runs/four_lanes_first_pass.rst.
 
 .. list-table::
@@ -219,20 +220,25 @@ runs/four_lanes_first_pass.rst.
    * - DR-1
      - LANES x 8 + 2 tiles of an old frame can be in slots or contexts:
        34 at three lanes, 42 at four.
-     - Bench run ``budgets`` passed at four lanes on RTL, every tile
-       equal to the model.
+     - Bench run ``budgets`` passed at four lanes on RTL and, in sign-off's
+       gate simulation, on the synthesized and the final netlist, every
+       tile equal to the model.
    * - DR-2
      - The round robin gives each lane one tile in every LANES tiles, so
        ``tile_cycles`` is 96 / LANES: 32 at three lanes, 24 at four. The
        count per lane (3 x steps) does not change.
      - Bench run ``workload`` passed with ``FIGURE tile_cycles 24``,
        ``lane_tile_cycles`` 96 and ``gsample_per_s`` 2.2667, equal to the
-       model on RTL.
+       model on RTL, and passed on both netlists. The fault
+       ``next_slot_late.patch`` failed the bench at four lanes too.
    * - DR-5
      - One clock gate per lane: four lane gates and the wavelet's.
      - The four-state simulation has always built the top with
        ``LANES`` = 4 (its bench sets the parameter), so it checks all
-       four lane gates in both configurations.
+       four lane gates in both configurations, and the three-lane top
+       itself has not been simulated in four states. At four lanes the
+       gate simulation passed every run on both netlists from three
+       random starts and from all ones.
    * - DR-8
      - The decision chain is inside a lane and does not grow, but the
        tree's reach to lane 3's banks, at the far end of the south row,
@@ -241,21 +247,31 @@ runs/four_lanes_first_pass.rst.
      - Before the tree, the worst path at SS was +208.3 ps (three lanes
        +185.7 ps), the wavelet's write bus to lane 3 at +325.0 ps against
        +425.2 ps for the worst wavelet-to-lane path at three lanes
-       (lane 0).
+       (lane 0). On the routed layout setup is +156.8 ps at SS (three
+       lanes +115.1 ps), ``clk``'s insertion delay 298.7 ps against the
+       350 ps cap, and SLVT cells 1.4%.
    * - DR-9
      - Each lane's channel holds the same logic, but eight banks take
        hold buffers on their inputs, and the outline grows to keep 54%.
-     - Sign-off figures in runs/four_lanes_first_pass.rst.
+     - On the routed layout the four channels hold 184.6 to 272.1 um2
+       of cells, 41.2% to 60.7% of their area outside the halos
+       (``make utilization``), within the three-lane range, and the
+       router ended clean.
    * - DR-10
      - Eight banks at 1.0 mW each against six.
-     - Sign-off figures in runs/four_lanes_first_pass.rst.
+     - Sign-off's power gives 8.62 mW of macro power in 36.60 mW, and
+       the static IR drop is 0.90% on VDD and 0.86% on VSS, both at
+       ``macro_clock_6``, within the 2% limit.
    * - DR-11
      - The clock's mean arrival moves with the fourth lane's registers,
        and the port registers stay at the west and east edges.
      - After the tree the worst port register of ``clk`` was -14.4 ps
        from the mean at SS, with three late ones moved to earlier leaf
-       nets.
+       nets. Extracted, it is -16.2 ps at SS and -14.5 ps at FF, and
+       sign-off's port window passed. The tree's clock slew failed
+       elsewhere, on three wavelet registers behind an 88 um leaf
+       (signoff/pending).
    * - DR-13
      - Up to 42 tiles in flight against the window of 64 numbers.
-     - Bench run ``random2`` passed at four lanes on RTL, headers equal
-       to the model.
+     - Bench run ``random2`` passed at four lanes on RTL and on both
+       netlists, headers equal to the model.
