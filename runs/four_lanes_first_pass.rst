@@ -307,6 +307,11 @@ rows of signoff/pending:
 - ``record``: runs/signoff.csv has no row for ``paulownia_fbc_l4``. Its
   figures are to be recorded once the four-lane layout closes.
 
+With the three rows in signoff/pending, ``signoff run
+signoff/paulownia_fbc_l4.toml --only clocks,record`` on the same build
+gave ``OPEN  clocks  14 of 16 items passed`` and ``OPEN  record``, so a
+whole run of this layout now ends ``SIGNOFF OPEN`` and not ``PASS``.
+
 Figures
 -------
 
