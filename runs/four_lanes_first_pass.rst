@@ -454,6 +454,23 @@ RTL, and the gate simulation passed every run, the workload run among them,
 on the synthesized and the final netlist from three random starts and from
 all ones.
 
+Hold cells by class, from ``make hold-breakdown CONFIG=l4`` on this build
+(each cell counted once, by its worst endpoint in ``func``), with release
+1.2's counts beside them (runs/release_1_2.rst)::
+
+    class              1.2 cells   4 lanes cells   area (um2)   power (uW)
+    scan shift               253             262         25.7         10.1
+    SRAM input               310             432         42.7         41.9
+    input port                81             146         14.9          9.3
+    register                 101             188         16.7         11.2
+    scan_in port              11              16          1.4          0.0
+    other                      4               0
+    all                      760            1,044        101.4         72.4
+
+The SRAM inputs take most of the rise (+122 cells for two more banks, about
+54 a bank against 52 at three lanes). Input ports took 146 against 81 and
+registers 188 against 101; the tree's estimate repaired 899 of the 1,044.
+
 Three-lane renewal
 ------------------
 
@@ -488,7 +505,6 @@ Not done
 --------
 
 - The clock slew failure above, and the record row.
-- The hold-cell breakdown by class (``make hold-breakdown CONFIG=l4``).
 - A quiet-machine wall time for the four-lane flow: every stage from
   detailed route on ran beside the three-lane run, and the two detailed
   routes together came within 3.8 GB of the machine's 47 GB, and within
