@@ -78,23 +78,24 @@ module fbc_control #(
     wire write_budget = s_axil_awaddr == 8'h08;
 
     // Form the value that the register would hold after the write. Bytes
-    // without a strobe keep their contents, which are 0 above byte 0.
+    // without a strobe keep their contents: the budget in byte 0, and 0
+    // above it. Every write to BUDGET is judged, and loaded, by that value.
     wire [31:0] strobed_data = {s_axil_wdata[31:24] & {8{s_axil_wstrb[3]}},
                                 s_axil_wdata[23:16] & {8{s_axil_wstrb[2]}},
                                 s_axil_wdata[15:8]  & {8{s_axil_wstrb[1]}},
-                                s_axil_wdata[7:0]};
+                                s_axil_wstrb[0] ? s_axil_wdata[7:0] : {1'b0, budget}};
     wire budget_in_range = (strobed_data[31:7] == 25'd0) &
                            (strobed_data[6:0] >= 7'd16) &
                            (strobed_data[6:0] <= 7'd64);
-    wire budget_take     = write_budget & s_axil_wstrb[0] & budget_in_range;
-    wire write_refused   = ~write_budget | (s_axil_wstrb[0] & ~budget_in_range);
+    wire budget_take     = write_budget & budget_in_range;
+    wire write_refused   = ~write_budget | ~budget_in_range;
 
     // Budget register
     always @(posedge ctl_clk) begin
         if (control_reset) begin
             budget <= 7'd64;
         end else if (write_fire & budget_take) begin
-            budget <= s_axil_wdata[6:0];
+            budget <= strobed_data[6:0];
         end
     end
 

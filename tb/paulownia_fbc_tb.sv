@@ -1124,6 +1124,10 @@ module paulownia_fbc_tb;
     expect_read(ADDR_BUDGET, 32'd64, OKAY, "BUDGET after refused writes");
     expect_write(ADDR_BUDGET, 32'd32, 4'h1, OKAY, "BUDGET write with strobe 0 only");
     expect_read(ADDR_BUDGET, 32'd32, OKAY, "BUDGET after a write with strobe 0 only");
+    expect_write(ADDR_BUDGET, 32'h0000ff00, 4'h2, SLVERR, "BUDGET write of byte 1 alone (new value 0xff20)");
+    expect_write(ADDR_BUDGET, 32'h01000000, 4'h8, SLVERR, "BUDGET write of byte 3 alone (new value 0x01000020)");
+    expect_write(ADDR_BUDGET, 32'h00000000, 4'h6, OKAY, "BUDGET write of zero to bytes 1 and 2 (new value 32)");
+    expect_read(ADDR_BUDGET, 32'd32, OKAY, "BUDGET after writes of its upper bytes alone");
     expect_read(ADDR_IDENT, 32'h46424331, OKAY, "IDENT after a refused write");
 
     // write and read BUDGET at once: the read sees the write only if its handshake comes later
