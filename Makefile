@@ -17,12 +17,14 @@ WORK := $(BUILD)/flow
 CONFIG ?= base
 ifeq ($(CONFIG),base)
 VARIANT := base
+DESIGN_FILE := $(PROJECT)/design.json
 FLOW_CONFIG := $(PROJECT)/flow/config.mk
 SIGNOFF_NAME := paulownia_fbc
 OWN := $(BUILD)
 PICTURE_FILE := layout.png
 else ifeq ($(CONFIG),l4)
 VARIANT := l4
+DESIGN_FILE := $(PROJECT)/design_l4.json
 FLOW_CONFIG := $(PROJECT)/flow/config_l4.mk
 SIGNOFF_NAME := paulownia_fbc_l4
 OWN := $(BUILD)/l4
@@ -255,9 +257,9 @@ spare-map:
 	FBC_DATABASE=$(RESULTS)/6_final.odb FBC_SPARE_REACH=$(SPARE_REACH) FBC_SPARE_MAP=$(SPARE_MAP) \
 	  FBC_SOURCE="$(SPARE_SOURCE)" $(PIN) $(OPENROAD) -no_splash -exit $(PROJECT)/flow/spare_map.tcl
 
-# Four-state simulation of the RTL from unknown flops
+# Four-state simulation of the configuration's RTL from unknown flops
 fourstate:
-	$(PIN) $(PROJECT)/tests/fourstate/run.sh --build $(OWN)/checks/fourstate
+	$(PIN) $(PROJECT)/tests/fourstate/run.sh --design $(DESIGN_FILE) --build $(OWN)/checks/fourstate
 
 # Scan shift through every chain of a stitched database
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb

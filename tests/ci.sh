@@ -54,7 +54,8 @@ step model python3 model/test_model.py
 step cases cases_current
 step bench signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step bench_l4 signoff_verdict PARTIAL run signoff/paulownia_fbc_l4.toml --only lock,design,bench,goals --out build/signoff/ci_l4
-step fourstate tests/fourstate/run.sh --build build/ci/fourstate
+step fourstate tests/fourstate/run.sh --design design.json --build build/ci/fourstate
+step fourstate_l4 tests/fourstate/run.sh --design design_l4.json --build build/ci/fourstate_l4
 step flow make flow
 step goals signoff_verdict PARTIAL run signoff/paulownia_fbc.toml --only bench,size,placement,goals -D layout=3_place --out build/signoff/ci_goals
 step early signoff_verdict PARTIAL run signoff/paulownia_fbc.toml \

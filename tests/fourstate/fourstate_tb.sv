@@ -16,6 +16,11 @@ module fourstate_tb;
   localparam logic [7:0] ADDR_TILES = 8'h14;
   localparam logic [1:0] OKAY = 2'd0;
 
+  // The lane count of the configuration: the define FBC_LANES of its design
+  // description, which run.sh passes, or else the top's own default
+  localparam int LANES = `FBC_LANES;
+  localparam logic [31:0] CAPABILITY = 32'h00600830 | LANES;
+
   // phases, each with its own known, clock and data checks
   localparam int POWER_ON = 0;
   localparam int TRAFFIC = 1;
@@ -88,7 +93,7 @@ module fourstate_tb;
   wire  [15:0]  scan_out;
 
   paulownia_fbc #(
-    .LANES (4)
+    .LANES (LANES)
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -268,8 +273,9 @@ module fourstate_tb;
     ctl_clk_last = ctl_clk;
   end
 
-  // Record the rising edges behind the lane and wavelet clock gates
-  localparam int GATES = 5;
+  // Record the rising edges behind the lane and wavelet clock gates: one
+  // for each lane, then the wavelet's
+  localparam int GATES = LANES + 1;
   realtime gate_rise [GATES];
 
   initial begin
@@ -277,11 +283,10 @@ module fourstate_tb;
       gate_rise[gate] = -1.0;
   end
 
-  always @(posedge dut.g_lane[0].u_lane.lane_clk) gate_rise[0] = $realtime;
-  always @(posedge dut.g_lane[1].u_lane.lane_clk) gate_rise[1] = $realtime;
-  always @(posedge dut.g_lane[2].u_lane.lane_clk) gate_rise[2] = $realtime;
-  always @(posedge dut.g_lane[3].u_lane.lane_clk) gate_rise[3] = $realtime;
-  always @(posedge dut.u_wavelet.wavelet_clk) gate_rise[4] = $realtime;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_gate
+    always @(posedge dut.g_lane[lane].u_lane.lane_clk) gate_rise[lane] = $realtime;
+  end
+  always @(posedge dut.u_wavelet.wavelet_clk) gate_rise[LANES] = $realtime;
 
   // Catch an unknown control clock or gated clock at any time, for the next
   // strobe. The clock gate model reports its own.
@@ -580,7 +585,7 @@ module fourstate_tb;
     // which begins at the edge after the one that samples it high
     wait_phase();
     axi_read(ADDR_CAPABILITY, data, resp, done);
-    expect_true(CAPABILITY_READ, done && data === 32'h00600834 && resp === OKAY,
+    expect_true(CAPABILITY_READ, done && data === CAPABILITY && resp === OKAY,
                 $sformatf("done %0d, data %h resp %b", done, data, resp));
     $display("cycle %0d: CAPABILITY %h", cycle, data);
 

@@ -7,15 +7,17 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/fourstate
 build=$root/build/checks/fourstate
 limit=600
+design=design.json
 replacements=()
 
 usage() {
-  echo "usage: $0 [--replace RTL_FILE=COPY]... [--build DIR] [--timeout SECONDS]" >&2
+  echo "usage: $0 [--design DESIGN_JSON] [--replace RTL_FILE=COPY]... [--build DIR] [--timeout SECONDS]" >&2
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) [ $# -ge 2 ] || usage; design=$2; shift 2 ;;
     --replace) [ $# -ge 2 ] || usage; replacements+=("$2"); shift 2 ;;
     --build) [ $# -ge 2 ] || usage; build=$2; shift 2 ;;
     --timeout) [ $# -ge 2 ] || usage; limit=$2; shift 2 ;;
@@ -35,18 +37,18 @@ for tool in iverilog vvp python3 timeout; do
 done
 mkdir -p "$build" || give_up "cannot create $build"
 
-# Take the RTL list from design.json and swap in any replacement
-files=$(cd "$root" && python3 - "${replacements[@]}" <<'EOF'
+# Take the RTL list from the design description and swap in any replacement
+files=$(cd "$root" && python3 - "$design" "${replacements[@]}" <<'EOF'
 import json
 import os
 import sys
 
-files = json.load(open("design.json"))["files"]
-for pair in sys.argv[1:]:
+files = json.load(open(sys.argv[1]))["files"]
+for pair in sys.argv[2:]:
     original, _, copy = pair.partition("=")
     original = os.path.relpath(os.path.abspath(original))
     if original not in files or not copy:
-        sys.exit(f"replacement {pair} matches no file of design.json")
+        sys.exit(f"replacement {pair} matches no file of {sys.argv[1]}")
     if not os.path.isfile(copy):
         sys.exit(f"replacement {copy} does not exist")
     files[files.index(original)] = os.path.abspath(copy)
@@ -55,10 +57,20 @@ print("\n".join(files))
 EOF
 ) || give_up "cannot form the file list"
 
+# The design description's defines, the lane count among them
+defines=$(cd "$root" && python3 - "$design" <<'EOF'
+import json
+import sys
+
+for name, value in json.load(open(sys.argv[1])).get("defines", {}).items():
+    print(f"-D{name}={value}")
+EOF
+) || give_up "cannot read the defines of $design"
+
 # Compile in four-state mode
-echo "fourstate: compiling $(echo "$files" | wc -l) RTL files with Icarus"
+echo "fourstate: compiling $(echo "$files" | wc -l) RTL files of $design with Icarus, defines: $(echo ${defines:-none})"
 cd "$root" || give_up "no project root"
-iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$build/fourstate.vvp" \
+iverilog -g2012 -Wall $defines -Wno-timescale -Wno-sensitivity-entire-array -o "$build/fourstate.vvp" \
   -s fourstate_tb $files rtl/models/*.v "$here/ICGx1_ASAP7_75t_L.v" "$here/fourstate_tb.sv" \
   > "$build/compile.log" 2>&1
 status=$?
