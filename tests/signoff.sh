@@ -1,5 +1,9 @@
 #!/bin/bash
-# Full build and sign-off
+# Full build and sign-off. The design is signed off only when the sign-off
+# command ends in SIGNOFF PASS and every one of the project's own checks
+# below, the timing report among them, ran and passed. A failed own check
+# ends the run with a FAIL line after the sign-off verdict and a non-zero
+# status, and keeps the sign-off command from judging the release bars.
 
 cd "$(dirname "$0")/.."
 
@@ -51,22 +55,26 @@ check clocks make clock-report CLOCK_STAGE=6_final
 check vt_share make vt-share VT_STAGE=6_final
 check utilization make utilization UTILIZATION_STAGE=6_final
 check spares make spare-map
+
+# Setup and hold by mode and corner, and the scan enable tree in shift. Its
+# figures are for the record, since sign-off judges slack, but a report that
+# did not run is a failed own check.
+check timing_report make timing-report
+grep "^timing:" $logs/timing_report.log
 echo "signoff: own checks: $own_passed passed, $own_failed failed (${failures[*]:-none})"
 
-# Setup and hold by mode and corner, and the scan enable tree in shift. This
-# is a report for the record, since sign-off judges slack.
-echo "signoff: timing report"
-if make timing-report > $logs/timing_report.log 2>&1; then
-  grep "^timing:" $logs/timing_report.log
-else
-  tail -n 15 $logs/timing_report.log
-  echo "signoff: the timing report did not run"
-fi
-
-# The sign-off command, whose verdict is the last line. With no item open
-# in signoff/pending it judges the release bars.
+# The sign-off command. With no item open in signoff/pending and every own
+# check passed, it judges the release bars.
 release=()
-if ! grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
+if [ "$own_failed" -eq 0 ] && ! grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
   release=(--release)
 fi
 signoff run signoff/$name.toml "${release[@]}"
+status=$?
+
+# The project's own checks gate the verdict too
+if [ "$own_failed" -ne 0 ]; then
+  echo "SIGNOFF FAIL $name (not signed off): own checks failed: ${failures[*]}"
+  exit 1
+fi
+exit $status
