@@ -173,9 +173,9 @@ AXI4-Lite, both sampled on the rising edge of their clock.
      - Scan chain outputs, tied low in the RTL
 
 The AXI4-Lite port runs on ``ctl_clk``, which is inside the block. Its
-master runs on ``clk`` and changes its inputs only in the cycle in which
-``ctl_phase`` is high, and samples the block's outputs at the end of that
-cycle.
+master runs on ``clk``, and its registers that drive or sample ``s_axil_*``
+ports load only at the ``clk`` edges that end a cycle in which
+``ctl_phase`` is high, which are the ``ctl_clk`` edges.
 
 Payload TUSER
 ~~~~~~~~~~~~~
@@ -223,9 +223,9 @@ with SLVERR. A write to a read-only register is refused with SLVERR.
    * - 0x04
      - ``CAPABILITY``
      - RO
-     - 0x00600833
-     - [3:0] lanes (3), [7:4] contexts per lane (3), [11:8] slots per
-       lane (8), [23:16] step bound (96)
+     - 0x00600833, or 0x00600834 in ``paulownia_fbc_l4``
+     - [3:0] lanes (``LANES``), [7:4] contexts per lane (3), [11:8] slots
+       per lane (8), [23:16] step bound (96)
    * - 0x08
      - ``BUDGET``
      - RW
@@ -238,22 +238,30 @@ with SLVERR. A write to a read-only register is refused with SLVERR.
    * - 0x0C
      - ``STATUS``
      - RO
-     - 0
-     - [0] core reset asserted, [1] pixel input held off by the header
-       window, [2] idle (no tile in the assembler, wavelet, lanes or
-       window)
+     - 0x1 in a core reset, then 0x4
+     - [0] core reset asserted, [1] the header window has no room for the
+       next number and the 7 that an alignment can skip, and the pixel
+       stream is held off from the next cycle. The one-cycle wait after
+       each number does not set it. [2] idle: no tile partly collected or
+       queued in the assembler, and nothing in the wavelet, lanes, packer,
+       window or header queue. A header word that waits for the next frame
+       start does not clear it.
    * - 0x10
      - ``DROPPED``
      - RO
      - 0
      - Malformed tiles dropped and counted since the core reset, wrapping.
-       Each of them also takes a tile number and a zero header
+       Each of them also takes a tile number and a zero header. A dropped
+       tile is counted when the beat that makes it malformed leaves the
+       input queue, so ``DROPPED`` can be up to two below the malformed
+       tiles that the port has taken
    * - 0x14
      - ``TILES``
      - RO
      - 0
      - Tiles coded since the core reset, wrapping. Dropped tiles are not
-       counted
+       counted. A tile is counted at its last decision, when its header
+       enters the window, before its payload and header leave
 
 ``DROPPED``, ``TILES`` and ``STATUS`` are kept in the core domain and are
 reset by ``rst_n``. ``BUDGET`` is reset by ``s_axil_aresetn``.
@@ -313,8 +321,11 @@ Requests that meet
        port is low, so no transfer completes at a ``ctl_clk`` edge at which
        it is low, the edge that first samples it low included. No transfer
        completes either up to and including the edge after the one that
-       samples it high. ``BUDGET`` returns to 64. Tiles in flight and the
-       streams are not affected. ``ctl_clk`` keeps running.
+       samples it high. ``BUDGET`` returns to 64 at the second ``ctl_clk``
+       edge that samples ``s_axil_aresetn`` low. A frame whose first beat
+       is taken at that edge or before keeps the old budget, and one that
+       starts after it gets 64. Tiles in flight and the streams are not
+       affected. ``ctl_clk`` keeps running.
    * - Both resets asserted together
      - As both rows above. ``ctl_clk`` keeps running at half the ``clk``
        rate, and ``ctl_phase`` goes on marking its edges. The AXI4-Lite
@@ -331,6 +342,11 @@ Requests that meet
        writes a header of 0 with the frame end flag of its first beat. No
        number, skipped numbers included, is ever 64 or more ahead of the
        oldest header not yet retired, however fast malformed tiles
-       arrive.
+       arrive. Up to two beats taken before the pixel stream is held off
+       wait in the assembler until the window has room.
    * - An access in the first cycle after a reset ends
-     - Served as in normal operation.
+     - After ``rst_n`` ends, ``s_pix_tready`` is high in the next cycle,
+       and a beat taken then is handled like any other. After
+       ``s_axil_aresetn`` ends, the first transfer can complete at the
+       second ``ctl_clk`` edge after the one that samples it high, and not
+       before.

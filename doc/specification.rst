@@ -42,7 +42,8 @@ and one byte on the header stream (``m_hdr_``).
    * - ``fbc_wavelet``
      - Two-level 5/3 lifting, packs the 64 coefficients into 16 quad words
        with each quad's top plane, and writes them into a free slot of the
-       next lane.
+       next lane in turn that has one. A lane with no free slot is passed
+       over.
    * - ``fbc_lane`` (``LANES`` copies)
      - Eight tile slots in two 1R1W 64x64 banks, three tiles coded at once
        on a three-cycle read loop, payload beats and one header per tile.
@@ -57,12 +58,15 @@ and one byte on the header stream (``m_hdr_``).
        ``fbc_ram_sp_256x64``
      - Wrappers, and the only modules that instantiate kit cells or macros.
 
-Rates at 850 MHz with three lanes: the pixel stream can deliver a tile every
-10 cycles, the wavelet writes one every 16 cycles, and the lanes together
-finish a tile at least every 32 cycles (96 / LANES). That is 64 samples in 32
-cycles, or 1.7 Gsample/s at worst, against the 1.5 Gsample/s that 8K at 30
-frames a second needs in 4:2:0. Four lanes would give 24 cycles and
-2.27 Gsample/s.
+Rates at 850 MHz: the pixel stream takes a tile's eight beats at one a
+cycle, and the next tile when the wavelet can start it: 10 cycles after the
+first of a burst, and every 16 cycles sustained, the wavelet's rate. The
+lanes together finish a tile at least every 96 / ``LANES`` cycles in frames
+of two tiles or more. With three lanes that is 64 samples in 32 cycles, or
+1.7 Gsample/s at worst, against the 1.5 Gsample/s that 8K at 30 frames a
+second needs in 4:2:0; four lanes give 24 cycles and 2.27 Gsample/s. Frames
+of one tile run at about 41 cycles a tile (1.3 Gsample/s), because each
+takes a whole word of the header window.
 
 The code
 --------
@@ -280,8 +284,10 @@ first tile was dropped. The number tells apart two tiles with one position
 in consecutive frames.
 
 A well-formed tile takes its number with its eighth beat, and a dropped
-tile with the beat that makes it malformed. Beats that
-are dropped without counting after a core reset, and the beats discarded up
+tile with the beat that makes it malformed, when that beat leaves the
+assembler's two-beat input queue. A tile's first beat waits in the queue
+until the wavelet can start a tile, even when it is a one-beat tile. Beats
+that are dropped without counting after a core reset, and the beats discarded up
 to the next TLAST after a tile has lost its alignment, take no number.
 
 Header stream
@@ -299,16 +305,17 @@ discarded after an earlier tile lost its alignment), the frame's last word
 is completed by the numbers that the next frame start skips, and carries no
 TLAST.
 
-A window of 64 headers, indexed by the tile number modulo 64, absorbs the
-out-of-order completion of at most LANES x 8 + 2 tiles in flight. The oldest
+A window of 64 headers, indexed by the tile number modulo 64, holds the
+numbers of the tiles in flight, those that alignments skip included. The oldest
 number not yet retired is the window base. The assembler never issues a
 number that is 64 or more ahead of the window base, counting the numbers
 that an alignment skips. This holds for every pattern of input beats,
 malformed tiles included, and whatever the payload and header streams do.
-To keep it, a beat that can take a number waits while the window has no
-room for the next number and the 7 that an alignment can skip, and in the
-cycle after a number is taken, while that check is formed again. The pixel
-stream is held off while the window has no room.
+To keep it, a beat that can take a number waits in the queue while the
+window has no room for the next number and the 7 that an alignment can
+skip, and in the cycle after a number is taken, while that check is formed
+again. The pixel stream is held off from the cycle after the window has no
+room, so up to two beats taken before then wait in the queue.
 
 Complete words go into the 256x64 SRAM, which holds 2,048 headers (one 8K
 row of luma and chroma tiles) and acts as a queue. When the header stream is
@@ -334,10 +341,14 @@ beat only. The assembler checks each beat as it arrives:
 - TLAST on beat 1 to 7: the beats so far are dropped, the tile is counted,
   and the next beat starts a new tile.
 - No TLAST on beat 8, or TUSER different from beat 1's: the tile is
-  counted, and beats are dropped up to and including the next TLAST.
+  counted, and beats are dropped up to and including the next beat with
+  TLAST, which can be the beat that made the tile malformed. The beat after
+  it starts a tile.
 
 Each dropped tile adds 1 to the ``DROPPED`` counter and takes a tile number
-at the beat that makes it malformed. A tile with TLAST on its first beat is a
+at the beat that makes it malformed. A dropped tile is counted when the beat
+that makes it malformed leaves the input queue, so ``DROPPED`` can be up to
+two below the malformed tiles that the port has taken. A tile with TLAST on its first beat is a
 one-beat dropped tile. The dropped tile's TUSER and flags are those of its
 first beat. Its frame start flag aligns its number and latches the frame's
 budget, and its frame end flag closes its header word with TLAST and aligns
@@ -440,13 +451,17 @@ register before it resets any state.
        are their registers ANDed with ``s_axil_aresetn``, so they are low
        for as long as the port is low, and the registers are also cleared at
        the ``ctl_clk`` edge that samples it. Coding goes on with the budgets
-       that the tiles already carry, and a frame that starts while the
-       control reset is asserted gets the default budget.
+       that the tiles already carry. ``BUDGET`` returns to 64 at the second
+       ``ctl_clk`` edge that samples ``s_axil_aresetn`` low. A frame whose
+       first beat is taken at that edge or before keeps the old budget, and
+       one that starts after it gets 64.
 
 Only control state is reset. Datapath registers are not, so the block must
 work from any start value of them, and gate-level simulation from random
-starts checks that. After either reset ends, the first access on any port
-in the next cycle is served normally.
+starts checks that. After ``rst_n`` ends, ``s_pix_tready`` is high in the
+next cycle, and a beat taken then is handled like any other. After
+``s_axil_aresetn`` ends, the first transfer can complete at the second
+``ctl_clk`` edge after the one that samples it high, and not before.
 
 Modes and test
 --------------
@@ -514,7 +529,8 @@ The four-lane derivative (``paulownia_fbc_l4``) is the same RTL with
 description (``design_l4.json``) and its flow settings
 (``flow/config_l4.mk``). You build it with ``make CONFIG=l4`` and sign it
 off with ``make signoff CONFIG=l4``. It has nine SRAMs (eight 64x64 banks
-and the header SRAM) and gives one tile every 24 cycles, 2.27 Gsample/s.
+and the header SRAM) and finishes a tile at least every 24 cycles in frames
+of two tiles or more, 2.27 Gsample/s.
 
 Its floorplan follows the three-lane one. Lanes 0 and 1 stand along the
 north edge and lanes 2 and 3 along the south edge, lane 3 at the east end,

@@ -68,7 +68,8 @@ Open, in `signoff/pending`:
 ## Four-lane configuration
 
 `paulownia_fbc_l4` is the same RTL with four lanes, eight 64x64 banks and
-the header SRAM, at one tile every 24 cycles (2.27 Gsample/s). You build it
+the header SRAM, at one tile every 24 cycles in frames of two tiles or more
+(2.27 Gsample/s). You build it
 with `make CONFIG=l4` targets and sign it off with `make signoff
 CONFIG=l4`. Its results go to the flow variant `l4` and `build/l4/`, and
 its sign-off configuration is `signoff/paulownia_fbc_l4.toml` with the
@@ -148,8 +149,8 @@ Every figure is from the release run of `859a491`, with release 1.1's
 | Placed cells, cell area | at most 1.1's plus the spares' | 53,852 (53,381 + 560 = 53,941), 8,203.4 um2 (8,138.2 + 69.8 = 8,208.0) | sign-off placement |
 | Workload power | at most 1.1's plus the spares' leakage | 29.44 mW against 29.10 mW, missed (open); leakage 0.102 mW | sign-off power |
 | Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.20 ns (SS), hold +34.0 ps (FF), clock gates' test enables +227.5 ps hold (FF), worst slew 228.5 ps (SS) in a tree of 302 buffers | `make timing-report` |
-| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes), goal met | sign-off bench and goals |
-| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7, goal met | sign-off bench and goals |
+| Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes) in frames of two tiles or more, goal met | sign-off bench and goals |
+| Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7 in frames of two tiles or more, goal met; frames of one tile run at about 41 cycles a tile, 1.3 (doc/specification.rst, Data flow) | sign-off bench and goals |
 | Outline (`die_area_um2`) | at most 19,805 um2 | 19,805 (178.038 x 111.240 um), goal met | sign-off placement and goals |
 | Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 53,852 placed | sign-off size and placement |
 | Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.00% at the floorplan | floorplan and sign-off |
