@@ -233,10 +233,11 @@ runs/four_lanes_first_pass.rst.
        ``next_slot_late.patch`` failed the bench at four lanes too.
    * - DR-5
      - One clock gate per lane: four lane gates and the wavelet's.
-     - The four-state simulation has always built the top with
-       ``LANES`` = 4 (its bench sets the parameter), so it checks all
-       four lane gates in both configurations, and the three-lane top
-       itself has not been simulated in four states. At four lanes the
+     - The four-state simulation builds each configuration's own top,
+       with the lane count from the define ``FBC_LANES`` of its design
+       description, and checks every lane gate and the wavelet's. It
+       passes its 29 checks at three and at four lanes, and CI runs both.
+       At four lanes the
        gate simulation passed every run on both netlists from three
        random starts and from all ones.
    * - DR-8

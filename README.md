@@ -206,13 +206,13 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case regeneration, sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation, the flow through placement with its checks, sign-off's size, placement and goals checks on the placed layout, and sign-off's early check. It ends with `ci: N passed, M failed`. |
+| `make ci` | The test command: model tests, case regeneration, sign-off's lock, design, bench, coverage and mutants checks, the four-state simulation of both configurations, the flow through placement with its checks, sign-off's size, placement and goals checks on the placed layout, and sign-off's early check. It ends with `ci: N passed, M failed`. |
 | `make flow` | Kit copy, synthesis, floorplan, placement, the floorplan and scan check, and the withdrawn-shape check |
 | `make gds views` | Every stage to the GDS, and the hand-off views in `build/views/` |
-| `make signoff` | Every stage to GDS and the views, the project's own checks (router violations, scan shift on the final netlist, four-state simulation, withdrawn shape, clock insertion, skew and port registers, SLVT share, utilization with the lanes' channel density, the spare cells), the timing report, then the whole `signoff run`, with `--release` when signoff/pending holds no item, whose verdict is the last line |
+| `make signoff` | Every stage to GDS and the views, the project's own checks (router violations, scan shift on the final netlist, four-state simulation, withdrawn shape, clock insertion, skew and port registers, SLVT share, utilization with the lanes' channel density, the spare cells, the timing report), then the whole `signoff run`, with `--release` when signoff/pending holds no item and every own check passed. A failed own check adds a FAIL line after the verdict and makes the run fail |
 | `make timing-report` | Setup and hold of the final layout in each mode at each corner, one corner a session, and the scan enable tree in `shift` |
 | `make scan-shift` | Shifts a pattern through all 16 chains of the placed netlist |
-| `make fourstate` | The four-state reset simulation |
+| `make fourstate` | The four-state reset simulation of the configuration's top (`CONFIG=base` or `l4`) |
 | `make hold-breakdown` | Sorts the final layout's hold cells by the paths that they repair, with their area, power and the hold slack without them, after `make signoff` |
 | `make spare-map` | Writes the spare map of the final layout (to `build/spare_map.rst` unless `SPARE_MAP` names another file, with the cell list beside it as `.csv`) and checks that every spare cell is placed, tied and unloaded, and every register within 30 um of a cluster |
 | `make picture` | Writes `doc/layout.png` (`doc/layout_l4.png` with `CONFIG=l4`) from the latest database |
