@@ -119,6 +119,9 @@ export FBC_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL
 export FBC_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
+# No register further than this (um, from its leaf buffer): the post-tree
+# script moves or rebuffers those that the tree builder leaves further out
+export FBC_CLOCK_LEAF_REACH = 40
 
 # Timing repair after the tree runs in the post-tree script, once the
 # constraints are read again with the tree built. Port registers more than

@@ -16,3 +16,10 @@ export CORE_AREA = 2.160 2.160 190.998 119.880
 # One cluster at each point of an 8 by 4 grid (23.6 x 29.4 um pitch): 640
 # cells, about 1% of the cells, with every register within 30 um of one
 export FBC_SPARE_GRID = 8 4
+
+# ECO: one round of hold repair. Each round's detailed route works over the
+# whole routed layout (30 to 50 minutes at four lanes), and later rounds
+# only moved endpoints already above 0 ps across the 5 ps margin. Endpoints
+# left under the margin are listed in 5_4_eco_hold_left.txt, and sign-off
+# judges their hold.
+export FBC_ECO_ROUNDS = 1

@@ -100,6 +100,142 @@ $root setLocation [expr {round($root_x * $micron)}] [expr {round($root_y * $micr
 $root setPlacementStatus PLACED
 puts [format "clock tree: root buffer at (%.1f, %.1f)" $root_x $root_y]
 
+# Keep every register within FBC_CLOCK_LEAF_REACH um of the buffer that
+# drives its leaf net, since a long leaf wire breaks the clock slew limit.
+# The tree builder can hang a few distant registers on a leaf of a small
+# gated tree. Each such register moves to the nearest leaf net of the same
+# clock source whose buffer is within reach. Those left are grouped, each
+# group within half the reach of its first register, and driven by a chain
+# of tree buffers from the net above their leaf buffer: one at the group's
+# centre and the others evenly on the way, no link longer than the reach.
+#
+# The net at the top of a net's chain of tree buffers: a clock gate's
+# output, the root or a port
+proc fbc_clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc fbc_is_tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc fbc_is_register_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![string match BUF* [$master getName]] &&
+                ![string match ICG* [$master getName]] && ![$master isBlock]}]
+}
+set leaf_reach [expr {$::env(FBC_CLOCK_LEAF_REACH) * $micron}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![fbc_is_tree_buffer [$driver getInst]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[fbc_is_register_sink $iterm]} {
+      lassign [[$driver getInst] getLocation] x y
+      dict set leaf_nets [$net getName] [list [fbc_clock_source $net] $x $y]
+      break
+    }
+  }
+}
+set farthest 0
+set far {}
+dict for {name entry} $leaf_nets {
+  lassign $entry source x y
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![fbc_is_register_sink $iterm]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $leaf_reach} {
+      lappend far [list $iterm $name $source $sink_x $sink_y]
+    }
+  }
+}
+set moved 0
+set stranded {}
+foreach entry $far {
+  lassign $entry iterm name source sink_x sink_y
+  set best ""
+  set best_distance $leaf_reach
+  dict for {leaf values} $leaf_nets {
+    lassign $values leaf_source leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $sink_x) + abs($leaf_y - $sink_y)}]
+    if {$leaf_source eq $source && $leaf ne $name && $distance <= $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    dict lappend stranded $name [list $iterm $sink_x $sink_y]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+  incr moved
+}
+set added 0
+set rehung 0
+dict for {name sinks} $stranded {
+  set leaf_driver [[[$block findNet $name] getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver eq "NULL"} {
+    set parent_driver [$leaf_driver findITerm A]
+  }
+  lassign [[$parent_driver getInst] getLocation] parent_x parent_y
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink iterm sink_x sink_y
+      if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= $leaf_reach / 2} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach sink $group {
+      set centre_x [expr {$centre_x + [lindex $sink 1] / double([llength $group])}]
+      set centre_y [expr {$centre_y + [lindex $sink 2] / double([llength $group])}]
+    }
+    set span [expr {abs($centre_x - $parent_x) + abs($centre_y - $parent_y)}]
+    set links [expr {max(1, int(ceil($span / $leaf_reach)))}]
+    set net $parent
+    for {set link 1} {$link <= $links} {incr link} {
+      set name_base clkbuf_reach_[incr added]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FBC_CLOCK_BUFFERS)] $name_base]
+      set output [odb::dbNet_create $block ${name_base}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {round($parent_x + ($centre_x - $parent_x) * $link / $links)}] \
+        [expr {round($parent_y + ($centre_y - $parent_y) * $link / $links)}]
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr rehung
+    }
+  }
+}
+puts [format "clock tree: farthest register %.1f um from its leaf buffer, %d beyond %s um: %d moved to a nearer leaf of the same source, %d on %d new tree buffers" \
+  [expr {$farthest / double($micron)}] [llength $far] $::env(FBC_CLOCK_LEAF_REACH) $moved $rehung $added]
+
 # Read the constraints again now that the tree is built, so that the port
 # budgets count from the mean clock arrival. The parasitics come first, as
 # in sign-off, because each budget takes its reference register from the
@@ -216,15 +352,6 @@ set measured [fbc_measure "divider balanced"]
 # ones about 5 ps later still in release 1.1 (runs/release_1_2.rst), and
 # stronger leaf buffers made them later, as the heavier input loaded the
 # trunk above them.
-proc fbc_clock_source {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
 set late_limit $::env(FBC_PORT_LATE)
 set reach [expr {$::env(FBC_PORT_REACH) * $micron}]
 set offsets {}

@@ -44,6 +44,7 @@ OWN_VARIABLES = {
     "FBC_CLOCK_LAYERS": "cts",
     "FBC_CLOCK_BUFFERS": "cts",
     "FBC_CLOCK_ROOT_BUFFER": "cts",
+    "FBC_CLOCK_LEAF_REACH": "cts",
     "FBC_PORT_WINDOW": "cts",
     "FBC_PORT_LATE": "cts",
     "FBC_PORT_REACH": "cts",
