@@ -207,5 +207,23 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0
      - 8,203.4 cells, die 19,805
+   * - Release 1.3, three lanes (release_1_3.rst)
+     - e2bcaec
+     - sign-off, PASS, record compared
+     - +118.1
+     - 0
+     - +5.0 (``shift`` +5.0)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,184.8 cells, die 19,805
+   * - Release 1.3, four lanes (release_1_3.rst)
+     - f47c35e
+     - sign-off, PASS, record compared
+     - +158.5
+     - 0
+     - +5.1 (``shift`` +5.1)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 9,758.8 cells, die 23,573
 
 The function checks are recorded in function_checks.rst.
