@@ -201,11 +201,44 @@ Open
   cause is as in runs/release_1_2.rst, the spare flops' clock pins, and
   the row stays in signoff/pending.
 - Hold cells: 919 at three lanes, over the 872 of release 1.1 that release
-  1.2 kept to (760). The tree's repair placed 870 against 717; the cause
-  was not found in this release, and no fix was tried.
+  1.2 kept to (760). The tree's repair placed 870 against 717. By class,
+  from ``make hold-breakdown`` on the release build (each cell counted
+  once, by its worst endpoint in ``func``)::
 
-Not done
---------
+      class              1.2 cells   1.3 cells   area (um2)   power (uW)
+      scan shift               253         262         26.3          8.7
+      SRAM input               310         309         31.0         16.3
+      input port                81          76          7.1          4.0
+      register                 101         258         26.1          4.6
+      scan_in port              11          13          1.3          0.0
+      other                      4           1          0.1          0.0
+      all                      760         919         92.0         33.6
 
-- The gate of ``make signoff`` on a failed own check was not run on a
-  layout with a failing own check; its first runs here had none.
+  The rise is in register-to-register hold alone, which the post-tree
+  repair placed 253 cells for. Its cause was not found in this release,
+  and no fix was tried. The hold cells draw 0.034 mW at TT on the
+  workload.
+
+The gate on own checks
+----------------------
+
+With the three-lane release build in place, ``make signoff CONFIG=base
+CPUS=0-7 CLOCK_LIMITS="--insertion clk=350 --insertion ctl_clk=420 --skew
+10 --port-window 25"`` held the clock report to a skew of 10 ps. The
+sign-off command passed as before, and the run ended with status 2::
+
+    clocks: clk: skew 49.7 ps is above 10 ps
+    signoff: own checks: 8 passed, 1 failed (clocks)
+    SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL paulownia_fbc (not signed off): own checks failed: clocks
+
+Before this change the script ended with the sign-off command's own
+verdict and status; that form was not run here.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``f47c35e``, with ``env -i``, an empty
+``HOME`` and ``CPUS=0-7``, passed: ``ci: 10 passed, 0 failed`` in 882 s,
+beside a layout run on the other seven cores. The four-state steps take
+1 s each.

@@ -11,109 +11,108 @@ SRAM for the length headers.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.2 (`make picture` on
+The picture is the routed design of release 1.3 (`make picture` on
 its `6_final.odb`): the wavelet and assembler in the west third, lanes 0 and 1
 along the north edge and lane 2 along the south edge, each lane's two banks
 facing each other across a 20 um channel, and the header SRAM at the east
 edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `859a491`. It prepares the base layers for tape-out,
-with the RTL, outline, pins, modes and targets of 1.0 and the testbench as
-locked. A fresh clone of it, with `build/` linked to an empty folder and
-the locked limits beside it, built every stage, the hand-off views and the
-own checks in one `make signoff` of 2 hours 10 minutes on 8 cores. It
-ended `SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
-with `record` compared against runs/signoff.csv (19 of 19 figures) and the
-lock passed, and all eight own checks passed. runs/signoff.csv was renewed
-by `signoff run --record` on a trial build of the same flow (c50eb0d),
-whose run signed off as well and gave the same figures. CI (`make ci` with `CPUS=8-14` and an empty `HOME`, in a
-fresh clone of 859a491) passed: 7 passed, 0 failed, 961 s.
+Release 1.3 is commit `f47c35e`. It refuses a `BUDGET` write that strobes
+only bytes 1 to 3 when the new value is out of range, which release 1.2
+answered with OKAY, and since that change is in the base layers, both
+configurations were laid out again. Each layout was built in one checkout
+and signed off by one `make signoff`, which rebuilt nothing and ran every
+own check and the whole sign-off (runs/release_1_3.rst):
 
-What changed since release 1.1 (runs/release_1_2.rst):
+- `SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with `record` compared against runs/signoff.csv (19 of 19), the lock
+  passed and all nine own checks passed
+- `SIGNOFF PASS paulownia_fbc_l4: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with `record` 20 of 20 and all nine own checks passed
 
-- 560 spare cells in 28 clusters on a 7 by 4 grid: inverters, NAND2,
-  NOR2, AOI, OAI, XOR2, XNOR2, a multiplexer, buffers of two drives and
-  two scan flops each, inputs tied low, outputs open, within 30 um of every
-  register. The spare map is [doc/spare_map.rst](doc/spare_map.rst), with
-  every cell in doc/spare_map.csv; `make spare-map` writes it and checks
-  the spares.
-- The post-tree hold repair keeps 17 ps more setup slack than the 59 ps
-  floor, the amount by which its estimate read setup too well on release
-  1.1. Setup at SS went from +47.1 to +115.1 ps, and the ECO took no cell
-  off a setup path.
-- Port registers more than 15 ps late after the tree move to an earlier
-  leaf net of their clock, in place of a stronger leaf buffer, which had
-  made them later. In the release's tree none was late enough to move, and
-  the worst port register is -18.4 ps from the mean at SS and +16.3 ps at
-  FF (release 1.1: +25.3 ps).
-- The VSS drop's rise at `macro_clock_6` in 1.1 came from the IR solver's
-  mesh of the M1 and M2 rails, not from the grid (runs/ir_macro_clock.rst).
+CI (`.ci/run` with an empty `HOME`, in a fresh clone of `f47c35e` on
+`CPUS=0-7`) passed: 10 passed, 0 failed, 882 s.
+
+What changed since release 1.2:
+
+- Every `BUDGET` write is judged and loaded by the value that it forms,
+  byte 0 from the register when its strobe is clear. The locked bench's
+  `budget_range` run failed on release 1.2 and passes now.
+- `make signoff` fails, with a FAIL line after the sign-off verdict, when
+  an own check fails or cannot run, the timing report among them, and
+  chooses `--release` only when none failed and signoff/pending is empty.
+- The four-state simulation builds each configuration's own top. It had
+  always built four lanes.
+- After the clock tree no register stays more than 40 um from its leaf
+  buffer. At four lanes the worst clock slew at TT fell from 80.1 ps to
+  38.2 ps, within the 60 ps limit.
+- The four-lane flow makes one ECO round, since each round reroutes the
+  whole layout.
 
 Open, in `signoff/pending`:
 
-- The workload power is 29.44 mW against release 1.1's 29.10 mW plus the
-  spares' 0.0006 mW of leakage. The 56 spare flops are sinks of the `clk`
-  tree, so that a fix that uses one changes no clock wire, and draw
-  0.060 mW in their clock pins, and the tree came out with 700 buffers
-  against 691 (7.92 against 7.67 mW). It is 1.2% over. With the spare
-  flops' clock pins tied instead, the tree had 9 buffers fewer and drew
-  about 0.25 mW less, but the flow's own checks stopped on the flops as
-  unclocked registers, so the release keeps them clocked. With the flops
-  on the tree the target cannot be met, since their own clock pins draw a
-  hundred times the spares' leakage. With this item
-  open, the release run is `signoff run` and not `signoff run --release`.
+- The workload power is 29.29 mW against release 1.1's 29.10 mW plus the
+  spares' 0.0006 mW of leakage, 0.6% over (release 1.2: 1.2% over). The
+  56 spare flops are sinks of the `clk` tree, so that a fix that uses one
+  changes no clock wire, and their clock pins and the tree's extra buffers
+  cost about 0.3 mW (runs/release_1_2.rst). With their clock pins tied,
+  the flow's own checks stopped on them as unclocked registers, so the
+  release keeps them clocked, and with them on the tree the target cannot
+  be met.
+- The layout has 919 hold cells against release 1.1's 872 (release 1.2:
+  760). The rise is in register-to-register hold, 258 cells against 101,
+  all but five of them placed by the post-tree repair, and its cause was
+  not found.
+
+With these items open, the release run is `signoff run` and not
+`signoff run --release`.
 
 ## Four-lane configuration
 
 `paulownia_fbc_l4` is the same RTL with four lanes, eight 64x64 banks and
 the header SRAM, at one tile every 24 cycles in frames of two tiles or more
-(2.27 Gsample/s). You build it
-with `make CONFIG=l4` targets and sign it off with `make signoff
-CONFIG=l4`. Its results go to the flow variant `l4` and `build/l4/`, and
-its sign-off configuration is `signoff/paulownia_fbc_l4.toml` with the
-design description `design_l4.json` (define `FBC_LANES=4`). The outline,
-die 193.158 x 122.040 um and core 188.838 x 117.720 um, is in the
-specification's Four-lane configuration section.
+(2.27 Gsample/s). You build it with `make CONFIG=l4` targets and sign it
+off with `make signoff CONFIG=l4`. Its results go to the flow variant `l4`
+and `build/l4/`, and its sign-off configuration is
+`signoff/paulownia_fbc_l4.toml` with the design description
+`design_l4.json` (define `FBC_LANES=4`). The outline, die 193.158 x
+122.040 um and core 188.838 x 117.720 um, is in the specification's
+Four-lane configuration section.
 
 ![Routed four-lane layout](doc/layout_l4.png)
 
-It is not signed off. Its first full pass (`make signoff CONFIG=l4` on
-`550679c`, runs/four_lanes_first_pass.rst) ended `SIGNOFF FAIL
-paulownia_fbc_l4: 28 passed; failed: clocks, record`, with all eight own
-checks passed. Open, in `signoff/pending`:
+It is signed off at release 1.3 (`f47c35e`), as listed above. Its figures
+beside the three-lane release's:
 
-- Clock slew at TT is 80.1 ps against 60 ps on three wavelet registers
-  (`u_wavelet/drain_desc[39]`, `[44]`, `[45]`) that the tree hung on a
-  leaf 88 um away.
-- runs/signoff.csv has no row for the configuration yet.
-
-| Figure | Three lanes (1.2) | Four lanes (first pass) |
+| Figure | Three lanes | Four lanes |
 |---|---|---|
-| Setup at SS, `func` | +115.1 ps | +156.8 ps |
-| Hold at FF, `func` and `shift` | +5.1 ps | +5.1 ps (+2.3 ps at SS in `shift`) |
-| Insertion at SS, `clk` and `ctl_clk` | 271.2, 258.8 ps | 298.7, 271.5 ps |
-| Skew of `clk` at SS (own script) | 48.1 ps | 61.1 ps |
-| Worst port register, SS and FF | -18.4, +16.3 ps | -16.2, -14.5 ps |
-| Latest bank from the mean at SS | lane 2, +20.7 ps (renewal run) | lane 2, +42.7 ps |
-| Cells synthesized, placed | 52,956, 53,852 | 63,461, 64,391 |
-| Cell area, die area | 8,203.4, 19,805 um2 | 9,753.4, 23,573 um2 |
-| Hold cells | 760 | 1,044 |
-| IR drop, VDD and VSS | 0.82%, 0.91% | 0.90%, 0.86% |
-| Workload power at TT | 29.44 mW | 36.60 mW |
+| Setup at SS, `func` | +118.1 ps | +158.5 ps |
+| Hold at FF, `func` and `shift` | +5.0 ps | +5.1 ps |
+| Insertion at SS, `clk` and `ctl_clk` | 275.1, 257.0 ps | 287.9, 278.8 ps |
+| Skew of `clk` at SS (own script) | 49.7 ps | 53.2 ps |
+| Worst port register, SS and FF | +21.0, -14.1 ps | -17.3, +22.3 ps |
+| Clock slew at TT | 39.5 ps | 38.2 ps |
+| Cells synthesized, placed | 52,632, 53,643 | 63,484, 64,415 |
+| Cell area, die area | 8,184.8, 19,805 um2 | 9,758.8, 23,573 um2 |
+| Hold cells | 919 | 1,013 |
+| IR drop, VDD and VSS | 1.11%, 0.95% | 0.81%, 0.77% |
+| Workload power at TT | 29.29 mW | 36.59 mW |
 | SLVT share | 1.5% | 1.4% |
-| Spare cells | 560, within 27.4 um | 640, within 28.4 um |
+| Spare cells | 560, within 27.5 um | 640, within 27.5 um |
 | Router and deck | clean | clean |
 | Bench | 32 cycles a tile | 24 cycles a tile, equal to the model on RTL and both netlists |
-| Wall time of `make signoff` | 2 h 10 min | 6 h 41 min, beside a three-lane run |
 
-The same pass showed that release 1.2 still builds: a fresh clone of
-`550679c` ran `make signoff` to `SIGNOFF PASS paulownia_fbc: 30 passed`
-with `record` compared (19 of 19), so the lane-count define left the
-three-lane block as released. CI runs the four-lane lock, design, bench and
-goals checks beside the three-lane ones, which cost 42 s; the whole CI
-passed in 1,421 s on cores shared with the flow (`1b405b3`).
+## Release 1.2
+
+Release 1.2 is commit `859a491` (runs/release_1_2.rst). It added the
+spare cells and the setup margin kept by hold repair, and was signed off by
+one `make signoff` from a fresh clone in 2 hours 10 minutes. It answers
+OKAY to a `BUDGET` write that strobes only bytes 1 to 3, so it fails the
+locked bench's `budget_range` run and no longer signs off. To build it,
+check out `859a491` in a work tree of its own, link its `build/` to an
+empty folder, and run `make gds views` there.
 
 ## Release 1.1
 
@@ -136,36 +135,37 @@ buildable: check the commit out in a work tree of its own, link its
 
 ## Targets and results
 
-Every figure is from the release run of `859a491`, with release 1.1's
-(`2d39996`) beside it where this release was to move it.
+Every figure is from the three-lane release run of release 1.3
+(`e2bcaec`, whose flow and RTL equal `f47c35e`'s), with release 1.1's
+(`2d39996`) beside it where release 1.2 was to move it.
 
 | Target | Specified | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 850 MHz (1176 ps) | setup slack +115.1 ps at SS (`func`); 1.1: +47.1 | sign-off |
-| Setup margin kept by hold repair | +59 ps at SS (5% of the period) | +115.1 ps; the ECO took no hold cell off a setup path | sign-off, ECO log |
-| Hold | >= 0 at every corner, 5 ps at FF | +5.1 ps at FF in `func` and `shift`, +6.1 ps at SS; 1.1: +5.0 and +4.2 | sign-off |
-| Hold cells | at most 1.1's 872 | 760 (717 after the tree, 35 after global route, 8 in one ECO round) | flow logs |
-| Spare cells | about 1% of the placed cells | 560 in 28 clusters, 69.8 um2, 0.0006 mW leakage, every register within 27.4 um of a cluster | `make spare-map`, sign-off power |
-| Placed cells, cell area | at most 1.1's plus the spares' | 53,852 (53,381 + 560 = 53,941), 8,203.4 um2 (8,138.2 + 69.8 = 8,208.0) | sign-off placement |
-| Workload power | at most 1.1's plus the spares' leakage | 29.44 mW against 29.10 mW, missed (open); leakage 0.102 mW | sign-off power |
-| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.20 ns (SS), hold +34.0 ps (FF), clock gates' test enables +227.5 ps hold (FF), worst slew 228.5 ps (SS) in a tree of 302 buffers | `make timing-report` |
+| Clock `clk` | 850 MHz (1176 ps) | setup slack +118.1 ps at SS (`func`); 1.1: +47.1 | sign-off |
+| Setup margin kept by hold repair | +59 ps at SS (5% of the period) | +118.1 ps; the ECO took no hold cell off a setup path | sign-off, ECO log |
+| Hold | >= 0 at every corner, 5 ps at FF | +5.0 ps at FF in `func` and `shift`, +9.1 ps at SS; 1.1: +5.0 and +4.2 | sign-off |
+| Hold cells | at most 1.1's 872 | 919 (870 after the tree, 28 after global route, 21 in two ECO rounds), missed (open) | flow logs, `make hold-breakdown` |
+| Spare cells | about 1% of the placed cells | 560 in 28 clusters, 69.8 um2, 0.0006 mW leakage, every register within 27.5 um of a cluster | `make spare-map`, sign-off power |
+| Placed cells, cell area | at most 1.1's plus the spares' | 53,643 (53,381 + 560 = 53,941), 8,184.8 um2 (8,138.2 + 69.8 = 8,208.0) | sign-off placement |
+| Workload power | at most 1.1's plus the spares' leakage | 29.29 mW against 29.10 mW, missed (open); leakage 0.102 mW | sign-off power |
+| Scan enable in `shift` | 530 ps budget against 100 MHz | setup +8.34 ns (SS), hold +35.3 ps (FF), clock gates' test enables +185.4 ps hold (FF), worst slew 220.6 ps (SS) in a tree of 310 buffers | `make timing-report` |
 | Lane throughput (`lane_tile_cycles`) | at most 96 cycles a tile per lane | 96 (32 x 3 lanes) in frames of two tiles or more, goal met | sign-off bench and goals |
 | Sample rate (`gsample_per_s`) | at least 1.5 Gsample/s | 1.7 in frames of two tiles or more, goal met; frames of one tile run at about 41 cycles a tile, 1.3 (doc/specification.rst, Data flow) | sign-off bench and goals |
 | Outline (`die_area_um2`) | at most 19,805 um2 | 19,805 (178.038 x 111.240 um), goal met | sign-off placement and goals |
-| Cells | about 50,000 | 49,033 logic cells, 52,956 synthesized, 53,852 placed | sign-off size and placement |
+| Cells | about 50,000 | 48,712 logic cells, 52,632 synthesized, 53,643 placed | sign-off size and placement |
 | Core | 1.6:1, 54% with macros | 173.718 x 106.920 um (1.62:1), 54.00% at the floorplan | floorplan and sign-off |
 | SLVT share | at most 35% | 1.5% | `make vt-share` |
 | Scan | 16 chains | 16 chains of 690 to 691 flops, stitched again by clock arrival, shift simulated on the final netlist (35 checks passed); the 56 spare flops are on no chain | `make scan-shift` |
-| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 271.2 ps, 258.8 ps at SS (extracted) | `make clock-report` |
-| Skew | 80 ps | 48.1 ps (own script), 48.0 ps (sign-off), SS | `make clock-report`, sign-off |
-| Port registers against the mean arrival | 25 ps (DR-11) | -18.4 ps at SS, +16.3 ps at FF; 1.1: +25.3 ps | `make clock-report` |
-| Static IR drop | 2% per rail | VDD 0.82% (5.7 mV), VSS 0.91% (6.4 mV), both at `macro_clock_6` | sign-off ir and power |
+| Insertion delay | 350 ps (`clk`), 420 ps (`ctl_clk`) | 275.1 ps, 257.0 ps at SS (extracted) | `make clock-report` |
+| Skew | 80 ps | 49.7 ps (own script), 49.7 ps (sign-off), SS | `make clock-report`, sign-off |
+| Port registers against the mean arrival | 25 ps (DR-11) | +21.0 ps at SS, -14.1 ps at FF; 1.1: +25.3 ps | `make clock-report` |
+| Static IR drop | 2% per rail | VDD 1.11% (7.76 mV) at an output buffer by the east edge, VSS 0.95% (6.62 mV) | sign-off ir and power |
 | Routing | signals on M2 to M7 | router and deck clean | sign-off routing and drc |
 | Bench | every tile equal to the model | every run on RTL and both netlists from random starts | sign-off bench and gatesim |
 | Equivalence | RTL, synthesized and final netlists | every register, with the spares in | sign-off rtl and equiv |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Wall time of `make signoff` | | 2 h 10 min on 8 cores (1.1: 2 h 21 min) | release run |
+| Wall time of `make signoff` | | 2 h 52 min in steps on 7 cores beside the four-lane runs: 2 h 25 min of layout and views, 27 min of own checks and sign-off (1.2: 2 h 10 min in one clean run on 8 cores) | release run |
 
 ## Hand-off
 
