@@ -64,12 +64,12 @@ the whole sign-off:
      - ``e2bcaec``
      - ``SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen,
        antenna, rebuilt, levels``, record 19 of 19, own checks 9 passed,
-       27 minutes
+       about 25 minutes
    * - ``paulownia_fbc_l4``
      - ``f47c35e``
      - ``SIGNOFF PASS paulownia_fbc_l4: 30 passed; not applicable: frozen,
        antenna, rebuilt, levels``, record 20 of 20, own checks 9 passed,
-       26 minutes
+       about 25 minutes
 
 Both ran without ``--release``, because ``workload_power`` stays open in
 signoff/pending (below).

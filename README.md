@@ -165,7 +165,7 @@ Every figure is from the three-lane release run of release 1.3
 | Equivalence | RTL, synthesized and final netlists | every register, with the spares in | sign-off rtl and equiv |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Wall time of `make signoff` | | 2 h 52 min in steps on 7 cores beside the four-lane runs: 2 h 25 min of layout and views, 27 min of own checks and sign-off (1.2: 2 h 10 min in one clean run on 8 cores) | release run |
+| Wall time of `make signoff` | | about 2 h 55 min in steps on 7 cores beside the four-lane runs, of which about 25 min for the own checks and sign-off (1.2: 2 h 10 min in one clean run on 8 cores) | release run |
 
 ## Hand-off
 
