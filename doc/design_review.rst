@@ -200,15 +200,16 @@ test or run that covers it, or says that it is still open.
 Lane count
 ----------
 
-The block is built at three lanes (``paulownia_fbc``, release 1.2) and at
+The block is built at three lanes (``paulownia_fbc``, release 1.3) and at
 four (``paulownia_fbc_l4``, the same RTL with ``FBC_LANES=4``). The findings
 below depend on the lane count, so each was looked at again at four lanes.
 The others, DR-3, DR-4, DR-6, DR-7, DR-12, DR-14 and DR-15, concern the
 tile assembler's input handling, the header word packing by tile number,
 the clock divider and the control slave, whose logic does not change with
 the lane count; their bench runs passed at four lanes too, on RTL and on both
-netlists. The four-lane figures are from its first full pass,
-runs/four_lanes_first_pass.rst.
+netlists. The four-lane figures are from its release 1.3 run
+(runs/release_1_3.rst), and those before the tree from its first full pass
+(runs/four_lanes_first_pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -248,30 +249,29 @@ runs/four_lanes_first_pass.rst.
      - Before the tree, the worst path at SS was +208.3 ps (three lanes
        +185.7 ps), the wavelet's write bus to lane 3 at +325.0 ps against
        +425.2 ps for the worst wavelet-to-lane path at three lanes
-       (lane 0). On the routed layout setup is +156.8 ps at SS (three
-       lanes +115.1 ps), ``clk``'s insertion delay 298.7 ps against the
+       (lane 0). On the routed layout setup is +158.5 ps at SS (three
+       lanes +118.1 ps), ``clk``'s insertion delay 287.9 ps against the
        350 ps cap, and SLVT cells 1.4%.
    * - DR-9
      - Each lane's channel holds the same logic, but eight banks take
        hold buffers on their inputs, and the outline grows to keep 54%.
-     - On the routed layout the four channels hold 184.6 to 272.1 um2
-       of cells, 41.2% to 60.7% of their area outside the halos
+     - On the routed layout the four channels hold 188.3 to 274.4 um2
+       of cells, 42.0% to 61.2% of their area outside the halos
        (``make utilization``), within the three-lane range, and the
        router ended clean.
    * - DR-10
      - Eight banks at 1.0 mW each against six.
-     - Sign-off's power gives 8.62 mW of macro power in 36.60 mW, and
-       the static IR drop is 0.90% on VDD and 0.86% on VSS, both at
-       ``macro_clock_6``, within the 2% limit.
+     - Sign-off's power gives 8.62 mW of macro power in 36.59 mW, and
+       the static IR drop is 0.81% on VDD and 0.77% on VSS, within the
+       2% limit.
    * - DR-11
      - The clock's mean arrival moves with the fourth lane's registers,
        and the port registers stay at the west and east edges.
-     - After the tree the worst port register of ``clk`` was -14.4 ps
-       from the mean at SS, with three late ones moved to earlier leaf
-       nets. Extracted, it is -16.2 ps at SS and -14.5 ps at FF, and
-       sign-off's port window passed. The tree's clock slew failed
-       elsewhere, on three wavelet registers behind an 88 um leaf
-       (signoff/pending).
+     - After the tree the worst port register of ``clk`` was +22.0 ps
+       from the mean at SS, with ten late ones moved to earlier leaf
+       nets and four with no leaf in reach. Extracted, it is -17.3 ps at
+       SS and +22.3 ps at FF, and sign-off's port window and clock slew
+       (38.2 ps at TT) passed.
    * - DR-13
      - Up to 42 tiles in flight against the window of 64 numbers.
      - Bench run ``random2`` passed at four lanes on RTL and on both
