@@ -216,6 +216,15 @@ Each row is one run that decided something. Figures are at the slow corner
      - 0
      - 0 router, 0 ECO router, 0 deck
      - 8,184.8 cells, die 19,805
+   * - Release 1.3, three lanes, fresh clone (release_1_3.rst)
+     - f47c35e
+     - clean make signoff, PASS, record compared
+     - +118.1
+     - 0
+     - +5.0 (``shift`` +5.0)
+     - 0
+     - 0 router, 0 ECO router, 0 deck
+     - 8,184.8 cells, die 19,805
    * - Release 1.3, four lanes (release_1_3.rst)
      - f47c35e
      - sign-off, PASS, record compared

@@ -219,6 +219,18 @@ Open
   and no fix was tried. The hold cells draw 0.034 mW at TT on the
   workload.
 
+Fresh clone
+-----------
+
+A fresh clone of ``f47c35e``, with ``build/`` linked to an empty folder and
+the locked limits beside it, ran one ``make signoff`` on ``CPUS=8-14``
+(2 h 23 min, partly beside the runs below). Its router passes, ECO rounds
+(16 and 5 cells) and figures equal the release run's, and it ended::
+
+    signoff: own checks: 9 passed, 0 failed (none)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS paulownia_fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The gate on own checks
 ----------------------
 

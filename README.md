@@ -32,7 +32,12 @@ own check and the whole sign-off (runs/release_1_3.rst):
 - `SIGNOFF PASS paulownia_fbc_l4: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
   with `record` 20 of 20 and all nine own checks passed
 
-CI (`.ci/run` with an empty `HOME`, in a fresh clone of `f47c35e` on
+A fresh clone of `f47c35e`, with `build/` linked to an empty folder and the
+locked limits beside it, then built every stage, the views and the own
+checks in one `make signoff` of 2 h 23 min on 7 cores (`CPUS=8-14`), partly
+beside other runs, and ended `SIGNOFF PASS paulownia_fbc: 30 passed` with
+all nine own checks passed and every recorded figure equal (19 of 19). CI
+(`.ci/run` with an empty `HOME`, in a fresh clone of `f47c35e` on
 `CPUS=0-7`) passed: 10 passed, 0 failed, 882 s.
 
 What changed since release 1.2:
@@ -165,7 +170,7 @@ Every figure is from the three-lane release run of release 1.3
 | Equivalence | RTL, synthesized and final netlists | every register, with the spares in | sign-off rtl and equiv |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Wall time of `make signoff` | | about 2 h 55 min in steps on 7 cores beside the four-lane runs, of which about 25 min for the own checks and sign-off (1.2: 2 h 10 min in one clean run on 8 cores) | release run |
+| Wall time of `make signoff` | | 2 h 23 min in one clean run of `f47c35e` on 7 cores, partly beside other runs (1.2: 2 h 10 min on 8 cores) | fresh-clone run |
 
 ## Hand-off
 
