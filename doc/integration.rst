@@ -32,254 +32,233 @@ The block has one clock input. The control clock is made inside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 8 10 8 34
+   :widths: 14 36 16 16 18
 
-   * - Port
-     - Direction
-     - Bits
-     - Side
-     - Layer
-     - Position (um)
-   * - ``s_pix_tdata``
-     - input
-     - 80
-     - west
-     - M4
-     - y = 2.316 to 19.692
-   * - ``s_pix_tuser``
-     - input
-     - 24
-     - west
-     - M4
-     - y = 19.788 to 27.468
-   * - ``s_pix_tlast``
-     - input
-     - 1
-     - west
-     - M4
-     - y = 20.844
-   * - ``s_pix_tvalid``
-     - input
-     - 1
-     - west
-     - M4
-     - y = 24.204
-   * - ``s_pix_tready``
-     - output
-     - 1
-     - west
-     - M4
-     - y = 24.396
+   * - Clock
+     - Source
+     - Period
+     - Insertion cap
+     - Mode
    * - ``clk``
-     - input
-     - 1
-     - north
-     - M5
-     - x = 7.884
+     - port ``clk``
+     - 1176.47 ps
+     - 350 ps
+     - ``func``
+   * - ``ctl_clk``
+     - generated on ``u_clock_divider/u_gate/u_icg/GCLK``, edges 1, 2 and 5
+       of ``clk``
+     - 2352.94 ps, high for the first quarter
+     - 420 ps
+     - ``func``
+   * - ``clk``
+     - port ``clk``
+     - 10000 ps
+     -
+     - ``shift``
+
+In ``shift`` the divider's gate is held open by ``test_mode``, so ``ctl_clk``
+is defined there as ``clk`` divided by one. Both clocks carry 35 ps of setup
+and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late,
+and the two SRAM types by 10%, because their Liberty views are typical only.
+Timing that rests on the SRAM views is therefore an estimate.
+
+Since ``ctl_clk`` is derived from ``clk``, every path between the two clocks
+is timed as an ordinary single-cycle path. There is no clock-domain crossing
+and no false path in the block.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the latest clock arrival at a register, counted from
+the ``clk`` pin and taken midway between the early and the late arrival.
+The port budgets count from the mean arrival, so balance your clock tree to
+deliver your interface registers' clock at the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 14 12 34
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Cap (ps)
+     - Source
+   * - ``clk``
+     - SS
+     - 275.1
+     - 49.7
+     - 350
+     - release e2bcaec, ``6_final_clocks_slow.rpt``
+   * - ``ctl_clk``
+     - SS
+     - 257.0
+     -
+     - 420
+     - release e2bcaec, ``6_final_clocks_slow.rpt``
+
+In release e2bcaec's clock reports, every port register is within the 25 ps
+of the mean that DR-11 allows: the farthest is 21.0 ps after the mean at SS
+and 14.1 ps before it at FF. This guide does not give the late and mean
+arrivals, the skew of ``ctl_clk`` or the FF insertion. ``make clock-report``
+writes them for the layout, at SS into ``6_final_clocks_slow.rpt`` and at FF
+into ``6_final_clocks_fast.rpt``, under
+``build/flow/reports/asap7/paulownia_fbc/base/``.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is sampled by a
+register before it resets any state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Low for at least
+     - While it is low
    * - ``rst_n``
-     - input
-     - 1
-     - north
-     - M5
-     - x = 7.980
-   * - ``m_hdr_tdata``
-     - output
-     - 64
-     - east
-     - M4
-     - y = 9.420 to 32.556
-   * - ``m_hdr_tready``
-     - input
-     - 1
-     - east
-     - M4
-     - y = 26.412
-   * - ``m_hdr_tlast``
-     - output
-     - 1
-     - east
-     - M4
-     - y = 26.508
-   * - ``m_hdr_tvalid``
-     - output
-     - 1
-     - east
-     - M4
-     - y = 31.692
-   * - ``m_pay_tuser``
-     - output
-     - 56
-     - east
-     - M4
-     - y = 78.636 to 96.876
-   * - ``m_pay_tdata``
-     - output
-     - 128
-     - east
-     - M4
-     - y = 78.732 to 96.588
-   * - ``m_pay_tid``
-     - output
-     - 4
-     - east
-     - M4
-     - y = 79.884 to 92.268
-   * - ``m_pay_tlast``
-     - output
-     - 1
-     - east
-     - M4
-     - y = 85.548
-   * - ``m_pay_tready``
-     - input
-     - 1
-     - east
-     - M4
-     - y = 92.844
-   * - ``m_pay_tvalid``
-     - output
-     - 1
-     - east
-     - M4
-     - y = 96.780
-   * - ``scan_en``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 2.892
-   * - ``scan_in``
-     - input
-     - 16
-     - south
-     - M5
-     - x = 4.140 to 50.028
-   * - ``s_axil_bresp``
-     - output
-     - 2
-     - south
-     - M5
-     - x = 4.524 to 57.228
-   * - ``s_axil_rresp``
-     - output
-     - 2
-     - south
-     - M5
-     - x = 13.644 to 53.868
-   * - ``scan_out``
-     - output
-     - 16
-     - south
-     - M5
-     - x = 19.980 to 49.164
-   * - ``s_axil_arvalid``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 47.916
-   * - ``test_mode``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 48.012
-   * - ``s_axil_wvalid``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 50.124
-   * - ``s_axil_wstrb``
-     - input
-     - 4
-     - south
-     - M5
-     - x = 50.220 to 50.508
-   * - ``s_axil_wready``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 50.604
-   * - ``s_axil_wdata``
-     - input
-     - 32
-     - south
-     - M5
-     - x = 50.700 to 53.676
-   * - ``s_axil_rvalid``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 53.772
-   * - ``s_axil_rready``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 53.964
-   * - ``s_axil_rdata``
-     - output
-     - 32
-     - south
-     - M5
-     - x = 54.060 to 57.036
-   * - ``s_axil_bvalid``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 57.132
-   * - ``s_axil_bready``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 57.324
-   * - ``s_axil_awvalid``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 57.420
-   * - ``s_axil_awready``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 57.516
-   * - ``s_axil_awaddr``
-     - input
-     - 8
-     - south
-     - M5
-     - x = 57.612 to 58.284
-   * - ``s_axil_araddr``
-     - input
-     - 8
-     - south
-     - M5
-     - x = 58.380 to 59.340
-   * - ``ctl_phase``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 58.572
+     - 4 ``clk`` cycles
+     - The streams complete no transfer from the edge after the one that
+       first samples it low. Tiles in flight are lost. AXI4-Lite goes on
+       and reads the core counters as 0. The clock gates of the lanes and
+       the wavelet are open, which is why the reset needs 4 cycles.
    * - ``s_axil_aresetn``
-     - input
-     - 1
-     - south
-     - M5
-     - x = 58.764
-   * - ``s_axil_arready``
-     - output
-     - 1
-     - south
-     - M5
-     - x = 59.148
+     - 2 ``ctl_clk`` cycles when asserted alone
+     - The AXI4-Lite ready and response valid outputs are low, so your
+       interconnect sees no handshake from the block. ``BUDGET`` returns
+       to 64. Coding goes on.
+
+``ctl_clk`` keeps running at half the ``clk`` rate through every reset. In
+the cycle after ``rst_n`` is sampled high, the divider's phase restarts,
+which can lengthen one ``ctl_clk`` period to three ``clk`` periods, and
+before the first core reset ends the phase is unknown. At power-on, and
+whenever you assert both resets together, use this sequence:
+
+1. Run ``clk`` and pull both ``rst_n`` and ``s_axil_aresetn`` low.
+2. Release ``rst_n`` after at least 4 ``clk`` cycles.
+3. Keep ``s_axil_aresetn`` low for at least 8 more ``clk`` cycles (4
+   ``ctl_clk`` periods) after you release ``rst_n``, then release it. The
+   control registers then take their reset from a ``ctl_clk`` of known
+   phase, in four-state simulation too.
+
+The interface document gives the outcome of each reset alone and of both
+together, and of an access in the first cycle after a reset ends, in its
+table of requests that meet.
+
+Control port and ``ctl_phase``
+------------------------------
+
+The AXI4-Lite port samples and drives on ``ctl_clk``, which is ``clk`` with
+every other pulse removed. Your master runs on ``clk`` and follows
+``ctl_phase``, an output of the block on ``clk`` that is high in the ``clk``
+cycle that ends with a rising edge of ``ctl_clk``. Enable every register of
+your master that drives an ``s_axil_*`` input, and every register that
+samples an ``s_axil_*`` output, with ``ctl_phase``. Those registers then
+load only at the ``clk`` edges that end a cycle in which ``ctl_phase`` is
+high, which are the ``ctl_clk`` edges at which the block's control registers
+load, and each path between your master and the block spans one ``ctl_clk``
+period, two ``clk`` periods, of which your side may take 940 ps (see Port
+budgets). ``ctl_phase`` keeps marking the edges through both resets, and
+after ``rst_n`` ends it stays low for two cycles in a row once, across the
+lengthened period, so a master that follows it needs no phase logic of its
+own.
+
+A timing tool cannot see these enables. Declare the paths between your
+master's registers (``master_registers`` below) and the block's
+instance (``u_fbc``) two-cycle, launch side for inputs and capture side for
+outputs. These lines hold both with the Liberty model, whose AXI4-Lite arcs
+are against ``clk``, and with the netlist and the hand-off SDC, where
+``ctl_clk`` is a generated clock::
+
+    set control_inputs [get_pins -filter "direction == input" u_fbc/s_axil_*]
+    set control_outputs [get_pins -filter "direction == output" u_fbc/s_axil_*]
+    set_multicycle_path -setup -start 2 -from $master_registers -through $control_inputs
+    set_multicycle_path -hold -start 1 -from $master_registers -through $control_inputs
+    set_multicycle_path -setup -end 2 -through $control_outputs -to $master_registers
+    set_multicycle_path -hold -end 1 -through $control_outputs -to $master_registers
+
+Keep them to your master's registers. Paths inside the block between
+``clk`` and ``ctl_clk`` are single-cycle and must stay so.
+
+Constraints
+-----------
+
+The constraints are written in ps and fF, the units of the ASAP7 libraries.
+Sign-off reads one file for each mode, and the flow reads its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``constraints/func.sdc``
+     - Functional mode: the functional clocks, ``scan_en`` and
+       ``test_mode`` held at 0, then the port and variation files.
+   * - ``constraints/shift.sdc``
+     - Scan shift: the shift clocks and ``test_mode`` held at 1, then the
+       port and variation files. ``scan_en`` is left free and timed as an
+       input with its 530 ps budget against the 100 MHz shift clock, so
+       that both of its values are timed, shift and capture.
+   * - ``constraints/flow.sdc``
+     - Implementation: the functional clocks with ``scan_en`` and
+       ``test_mode`` left free, so that placement and repair see the shift
+       paths and their hold checks as well.
+   * - ``constraints/clocks_func.sdc``, ``constraints/clocks_shift.sdc``
+     - Clocks and uncertainty of each mode.
+   * - ``constraints/ports.sdc``
+     - Driving cell, load and port budgets, by interface.
+   * - ``constraints/variation.sdc``
+     - Derates.
+
+Read them from the root of the repository, because they source each other by
+relative path. ``ports.sdc`` also sources the sign-off tool's ``sdc.tcl``
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. If you do not have that
+tool, use the hand-off SDC of each mode instead, in which the reference
+registers are written out (see Hand-off views).
+
+Port budgets
+------------
+
+Each budget is the time that the outside world takes, counted from the mean
+clock arrival at the block's registers. The constraints take that reference
+from ``at_mean_arrival``: before the clock tree it is the ideal clock, and
+after it a register whose clock arrives at the mean, given to each
+``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. The
+hand-off SDC of each mode names these registers, one for ``clk`` and one for
+``ctl_clk``, chosen at SS on the layout that the views are built from.
+Minimum delays are 0 ps throughout, so every port keeps a hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Left inside the block
+   * - ``s_pix_*``, ``m_pay_*``, ``m_hdr_*``
+     - ``clk``
+     - 530 ps
+     - 590 ps
+     - 611 ps in, 551 ps out
+   * - ``rst_n``, ``scan_in``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 530 ps
+     -
+     - 611 ps
+   * - ``scan_out``, ``ctl_phase``
+     - ``clk``
+     -
+     - 590 ps
+     - 551 ps
+   * - ``s_axil_*`` with ``s_axil_aresetn``
+     - ``ctl_clk``
+     - 940 ps
+     - 940 ps
      - 1378 ps each way
 
 The AXI4-Lite master runs on ``clk`` and uses ``ctl_phase`` to place its
